@@ -1,0 +1,75 @@
+# Mannheim-FEC, one instance: the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# ceiling, twice the planned 50,000 cells
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[timing]
+max_slew_ns = 0.150
+
+# clocks by mode
+[[timing.clock]]
+name = "aclk"
+modes = ["func"]
+period_ns = 1.886
+uncertainty_ns = [0.005, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.005, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.030]
+
+# deinterleaver link, west edge
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+
+# client link, east edge
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+# AXI4-Lite slave, north edge, against aclk
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[power]
+macro_mw = { fakeram_256x128 = 3.0, fakeregfile_64x64 = 1.0 }
+
+[routing]
+top_layer = "M7"
+
+# line rate at m = 256, from the workload run
+[[goal]]
+figure = "bench_input_rate_pct"
+min = 100
+
+# first word in to last payload word out, in block periods
+[[goal]]
+figure = "bench_max_block_latency_periods"
+max = 8
