@@ -1,0 +1,641 @@
+Mannheim-FEC specification
+==========================
+
+Mannheim-FEC is the rate-adaptive staircase FEC decoder of the flexible coherent DSP. The DSP carries four
+instances, each taking a quarter of the line-side stream, and every figure here is for one instance. The
+block is one flat level, ``mannheim_fec``, in the ASAP7 kit with 24 SRAM macros, and it closes at 1.06 GHz at
+the slow corner (SS, 0.63 V, 100 C, 5% OCV). It takes hard decisions from the deinterleaver, corrects them by
+iterative decoding over a window of five block pairs, and hands the payload to the client framer.
+
+What you see at the ports and registers, cycle by cycle, is specified in the Mannheim-FEC interface. This
+document gives the code, the units, the memories, the rules that keep them consistent, and the sizes,
+floorplan and clocking that follow.
+
+
+Code and modes
+--------------
+
+Each mode fixes the block width m at 256, 192 or 128. The interface (section Blocks and words) gives the
+words per block, the block period P and the payload of every mode, and how the bits of a block sit in the
+input and output words. P is 2m in every mode, so a row takes two cycles on average.
+
+The two blocks B[i-1] and B[i] form pair i. Row r of pair i is column r of B[i-1] followed by row r of B[i],
+2m bits in transmit order j = 0 to 2m-1. Bit j with j < m is the bit at row j, column r of B[i-1], and bit j
+with j >= m is the bit at row r, column j-m of B[i]. Bit j is the coefficient of x^d with degree d = 2m-1-j.
+
+Every row of every pair is a codeword of the binary triple-error-correcting BCH code over GF(2^10),
+shortened to 2m bits.
+
+- The field polynomial is x^10 + x^3 + 1 (0x409). Bit k of a field element is the coefficient of alpha^k.
+- The generator is g(x) = m1(x) m3(x) m5(x) = 0x50a91113, of degree 30 (bit k is the coefficient of x^k).
+- Encoding is systematic. The last 30 columns of every block are parity, the remainder of the first 2m-30
+  transmit-order bits times x^30, divided by g(x).
+- The encoder starts from an all-zero block B[-1].
+
+A bit of block b at row R and column C belongs to two codewords. It is bit j = m + C of codeword (b, R), its
+row part, and bit j = R of codeword (b+1, C), its column part.
+
+The syndromes are S1, S3 and S5, each the sum of alpha^(k d) over the set bits (k = 1, 3, 5). A syndrome is
+30 bits with S1 in [9:0], S3 in [19:10] and S5 in [29:20]. A slot of the syndrome memory is 32 bits, the
+syndrome in [29:0], bit 30 set once the row part is in and bit 31 once the column part is in.
+
+The decoder solves the error locator of degree one to three in closed form, without a Chien search, and
+returns up to three positions j. It accepts a result only if the locator degree equals the number of
+distinct roots, every root lies inside the shortened 2m bits, and the error pattern reproduces S1, S3 and S5.
+A syndrome with S3 = S1^3 but S5 different from S1^5, or with S1 = S3 = 0 and S5 not zero, is therefore a
+failure. A zero syndrome is never dispatched.
+
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 48 20
+
+   * - interface
+     - edge
+     - ports
+     - clock
+   * - core clock and reset
+     - west
+     - ``clk``, ``rst_n``
+     - clk
+   * - deinterleaver link
+     - west
+     - ``in_valid``, ``in_ready``, ``in_data[127:0]``, ``in_sob``
+     - clk
+   * - client link
+     - east
+     - ``out_valid``, ``out_ready``, ``out_data[127:0]``, ``out_sob``
+     - clk
+   * - AXI4-Lite slave
+     - north
+     - ``aclk``, ``aresetn``, ``s_axi_*`` (12-bit address, 32-bit data)
+     - aclk
+   * - scan
+     - west in, east out
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - clk, aclk
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF. The port budgets are in the
+integration guide.
+
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the core clock at 943 ps. ``aclk`` is a synchronous divide-by-two of it, made by the DSP's clock
+unit and delivered on its own pin, with its rising edges on every other ``clk`` rising edge. The
+constraints declare it as a generated clock on the ``aclk`` port with ``clk`` as its source, so every path
+between the two domains is timed by STA and no synchronizer is needed.
+
+Both resets are synchronous and active low. ``rst_n`` resets the core and drops every block in flight.
+``aresetn`` resets only the AXI slave. The MODE register and the core's active mode load each other so that
+neither reset alone changes the mode, and with both resets low both take m256. A mode change is a write to
+MODE followed by a core reset. The interface (section Resets) gives each case at the ports.
+
+After a core reset the core clears the whole syndrome memory, 640 words through ten write ports in 64 cycles,
+before it raises ``in_ready``.
+
+There are two timing modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clk
+     - aclk
+     - scan_en
+   * - func
+     - 943 ps
+     - 1886 ps, generated from clk
+     - 0
+   * - shift
+     - 10 ns from the tester
+     - 10 ns, in phase with clk
+     - 1
+
+Every flip-flop is a scan flip-flop. Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``aclk``
+flip-flops, so no chain crosses a domain. Clock gates are ICG cells behind ``fec_clock_gate``, whose test
+enable is ``scan_en``.
+
+
+Window and period timeline
+--------------------------
+
+During period T(i) block B[i] arrives. A period lasts at least P cycles and ends when B[i] is complete and
+the release of B[i-6] has finished. The interface (section Block periods and in_ready) gives the exact rule.
+Block b lives in buffer b mod 7, pair p in pair slot p mod 5, and a 4-bit sequence number travels with
+every tag so that ages can be compared.
+
+The window in T(i) is pairs i-4 to i, and only pairs 1 and later are decoded. Every period uses seven block
+buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - block
+     - role
+     - use during T(i)
+   * - B[i]
+     - ingest
+     - written row by row; its rows give the row syndromes of pair i
+   * - B[i-1]
+     - strip
+     - read in column strips for the column syndromes of pair i
+   * - B[i-2] to B[i-5]
+     - window
+     - corrected only
+   * - B[i-6]
+     - release
+     - read, stripped of parity and sent to the client
+
+Pair i is built in the slot that pair i-5 left at the end of T(i-1). The slot is cleared at the start of
+T(i), and until the clear is done pair i is left out of the sweep and its row deposits wait. Codeword (i, r)
+becomes decodable once both its row part (row r of B[i]) and its column part (column r of B[i-1]) are in.
+
+Pair i leaves at the end of T(i+4). B[i] belongs to pairs i and i+1, so it is final when pair i+1 leaves at
+the end of T(i+5), and it is released during T(i+6). B[0] after a core reset is corrected through pair 1
+alone, because pair 0 is never decoded. Blocks leave only as later blocks arrive.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - unit
+     - modules
+     - job
+   * - ingest and syndrome
+     - ``fec_ingest``, ``fec_row_syndrome``, ``fec_strip_reader``
+     - takes the deinterleaver link, counts words and periods, packs rows into row slots, computes row
+       syndromes, and reads the previous block in column strips for its column syndromes
+   * - component decoders
+     - ``fec_decoder`` (``DECODERS`` instances)
+     - take one syndrome a cycle and return up to three positions, or a failure, after a fixed latency
+   * - window scheduler
+     - ``fec_scheduler``
+     - sweeps the open pairs oldest first through a small syndrome FIFO and feeds every decoder each cycle
+   * - correction
+     - ``fec_correction``, ``fec_correction_queue``, ``fec_correction_power``
+     - queues results, flips data bits by masked read-modify-write, updates the own and the crossing
+       codeword's syndromes through the transposed address generator
+   * - release
+     - ``fec_release``
+     - reads the finished block two words a cycle, drops parity, packs the payload and drives the client
+       link
+   * - registers
+     - ``fec_registers``
+     - AXI4-Lite slave and MODE in the aclk domain; the counters live in the core
+   * - memories
+     - ``fec_data_bank``, ``fec_bank_arbiter``, ``fec_syndrome_bank``, ``fec_syndrome_memory``,
+       ``fec_syndrome_lane``, ``fec_syndrome_port``
+     - macro wrappers, bank arbiters, and the syndrome update lanes with their forward paths
+
+The top, ``mannheim_fec``, joins the units, and ``fec_data_side`` groups those that own the data banks. The
+packages ``fec_pkg``, ``fec_gf_pkg`` and ``fec_data_field_pkg`` hold the common sizes, the field arithmetic
+and the syndrome matrices.
+
+``DECODERS`` sets the size. Four are planned, and three to six are accepted, chosen at the first synthesis
+to come nearest the planned size.
+
+
+Memories
+--------
+
+Data. 14 ``fakeram_256x128`` macros, single port, 256 words of 128 bits. Buffer b is macros 2b and 2b+1,
+its banks 0 and 1. Row r of a block occupies a row slot of two words at address r in every mode. Word w of
+row r lives in bank (r + w) mod 2. At m192 word 1 holds row bits 128 to 191 in its bits 0 to 63, and at
+m128 only word 0 is used. The skew puts consecutive rows of one word column in different banks, so the strip
+reader reads two rows a cycle, and it puts the two words of a row in different banks, so the release reads a
+whole row a cycle.
+
+Each bank serves one access a cycle with the fixed priority ingest write, strip read, release read,
+correction. Ingest, strip reader and release never share a buffer. Each stream has its own bus along the
+macro row: ingest write data, correction write data, strip read data (two words), release read data (two
+words) and correction read data.
+
+Syndromes. 10 ``fakeregfile_64x64`` macros with one read and one write port. A word holds two slots. The
+slot of codeword r in pair slot s is half r mod 2 (bits [31:0] for even r) of word 128s + r/2, and word w
+lives in macro w mod 10 at address w/10. The five pair slots fill the 640 words exactly at m256, and the
+interleave spreads sweeps, deposits and updates over all ten macros.
+
+Every deposit and update is a read-modify-write through the update lane of its macro, ten lanes in all. A
+lane's write-back lands within three cycles of its read. Every lane read is compared with all write-backs of
+that lane still in flight and takes the youngest match's value from a forward path, one multiplexer behind
+the SRAM read. A read and a write of one word in the same cycle return the old word, and the forward path
+covers that case too. The sweep has priority on the read ports and reads up to four words a cycle.
+
+
+Rules that close the known hazards
+----------------------------------
+
+1. Syndromes track the data. Every flip XORs its contribution into both codewords that hold the bit. For the
+   decoded codeword the correction unit XORs in the syndrome that the decoder consumed, which the accepted
+   pattern equals. Updates commute, so the order of deposits and updates into a slot is free.
+2. A result is accepted only if its pattern reproduces S1, S3 and S5 (see Code and modes). A pattern that
+   matched only S1 and S3 would flip bits that do not clear the syndrome, and the stored syndrome would stop
+   tracking the data.
+3. A flip updates its crossing codeword only if the strip reader has already read that word of that block.
+   The data side decides this from the strip reader's position when it accepts the flip, and a strip read
+   of a word with a flip queued or in flight waits for the flip's write. A flip in B[i] during T(i)
+   therefore never updates a crossing codeword, because the strip reader reads the corrected bit in T(i+1).
+   A flip in B[i-2] or an older block always does.
+4. Every result, queue entry and update carries its pair's sequence number. An update whose pair has left
+   the window when it is written is dropped, and its data flip still goes ahead.
+5. A pair's slots are cleared at the start of the period in which it opens, before the strip reader starts.
+   Until the clear is done the new pair is left out of the sweep, and every slot read of it, in the syndrome
+   FIFO too, is discarded. Entries of the departed pair are discarded from the FIFO at the slide.
+6. The strip reader leaves every fourth cycle of its buffer's banks to correction. Flips are queued per bank,
+   so a flip for a free bank passes one for a busy bank, and flips for the release buffer go first.
+7. The release of B[i-6] starts only when no flip for its buffer is queued, in a decoder or in flight. It
+   reads both words of a row in one cycle.
+8. Flips of one result that fall in one data word are merged into one masked read-modify-write. Every data
+   read is compared with the correction writes in flight to the same bank and address and waits on a match.
+9. The correction queue signals full before it can overflow, and the scheduler then holds dispatch. The
+   correction unit always gets bank cycles, so the hold ends.
+10. A codeword read by the sweep while an update to it is in flight may be decoded against a stale
+    syndrome. Data and syndromes stay consistent, and a later pass repairs the result.
+11. With both resets low, MODE and the active mode both take m256, so the mode after power-up is defined.
+
+
+Sizes and margins
+-----------------
+
+These figures follow from the structure above. Figures marked as estimates rest on the first cell
+budget or on the macros' typical-only abstract views, and the first synthesis and layout replace them.
+
+Decodes per period
+~~~~~~~~~~~~~~~~~~
+
+With four decoders the core dispatches 4P = 8m syndromes a period. The window holds five pairs of m
+codewords, so that is 8m / 5m = 1.6 passes a period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - decodes per period
+     - codewords in the window
+     - sweep reads per period, without and with skipping
+   * - m256
+     - 2,048
+     - 1,280
+     - 1,024 to 2,048
+   * - m192
+     - 1,536
+     - 960
+     - 768 to 1,536
+   * - m128
+     - 1,024
+     - 640
+     - 512 to 1,024
+
+A sweep read returns two slots, so feeding four decoders takes two reads a cycle. Reading up to four words
+a cycle leaves room to skip incomplete slots and zero syndromes and still keep every decoder fed.
+
+Data bank cycles
+~~~~~~~~~~~~~~~~
+
+The table counts the accesses of each bank of a buffer in one period, and what is left for correction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - buffer
+     - access
+     - m256 (P = 512)
+     - m192 (P = 384)
+     - m128 (P = 256)
+   * - B[i]
+     - ingest writes
+     - 256
+     - 192
+     - 64
+   * - B[i-1]
+     - strip reads
+     - 256
+     - 192
+     - 64
+   * - B[i-6]
+     - release reads
+     - 256
+     - 192
+     - 64
+   * - B[i], B[i-1]
+     - left for correction
+     - 256
+     - 192
+     - 192
+   * - B[i-2] to B[i-5]
+     - left for correction
+     - 512
+     - 384
+     - 256
+
+At m256 a block is 512 words, half in each bank. At m192 the 192 rows fill 384 slot words, and at m128 the
+128 rows use word 0 alone, which alternates between the banks. The correction unit sustains one flipped word
+a cycle, P read-modify-writes or 2P bank accesses a period. The window buffers alone offer 8P, so correction
+uses at most a quarter of what is left to it.
+
+Strip reader
+~~~~~~~~~~~~
+
+The strip reader waits for the clear of the new pair (13 cycles for 128 words on ten ports, about 15 with
+the handshakes). It then reads each 128-column strip two rows a cycle on three cycles of four, and deposits
+the strip's column syndromes two columns a cycle after the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - strips
+     - read cycles
+     - deposit cycles
+     - done by cycle
+     - margin to P
+   * - m256
+     - 2
+     - 2 x 171
+     - 2 x 64
+     - about 491
+     - 21
+   * - m192
+     - 2
+     - 2 x 128
+     - 64 + 32
+     - about 373
+     - 11
+   * - m128
+     - 1
+     - 86
+     - 64
+     - about 168
+     - 88
+
+A strip of m rows takes m/2 pair reads, stretched by 4/3 (at m256, 128 x 4/3 = 171). At m192 the second
+strip holds only 64 columns, so it deposits 32 times. A period cannot end before the strip reader is done,
+so a column deposit that waits on its lane for longer than the margin stretches the period. The margin at
+m192 is thin for that reason.
+
+Release
+~~~~~~~
+
+The release reads one row a cycle over the two-word read bus and sends at most one payload word a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - row reads
+     - payload words
+     - cycles needed
+     - margin to P
+   * - m256
+     - 256
+     - 452
+     - 452
+     - 60
+   * - m192
+     - 192
+     - 243
+     - 243
+     - 141
+   * - m128
+     - 128
+     - 98
+     - 128
+     - 128
+
+The margin pays for the flips of the departed pair that must drain before the release starts (a decoder
+latency of 10 cycles plus the correction queue) and for the read and packing pipeline. A one-word read bus
+would need 512 reads at m256 and 384 at m192, no less than P, so it could never finish within the period.
+
+Syndrome lanes
+~~~~~~~~~~~~~~
+
+Per period, the lanes carry one read-modify-write for each row deposit (m), each column deposit (m/2) and
+each syndrome update. The design budget of one flipped bit a cycle bounds the updates to P crossing updates
+and P own-codeword updates. The clear writes 128 words. The ten macros offer 10P reads and 10P writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - lane read-modify-writes
+     - sweep reads
+     - read ports used
+     - writes
+     - write ports used
+   * - m256
+     - 256 + 128 + 1,024 = 1,408
+     - up to 2,048
+     - 3,456 of 5,120, 68%
+     - 1,536
+     - 30%
+   * - m192
+     - 192 + 96 + 768 = 1,056
+     - up to 1,536
+     - 2,592 of 3,840, 68%
+     - 1,184
+     - 31%
+   * - m128
+     - 128 + 64 + 512 = 704
+     - up to 1,024
+     - 1,728 of 2,560, 68%
+     - 832
+     - 33%
+
+The sweep reads four consecutive words a cycle, which spreads its reads evenly over the ten macros, so an
+update read seldom waits more than a cycle for its read port. The three-cycle limit on the write-back counts
+from the read, not from the request.
+
+At the design pre-FEC bit error rate of 4e-3 an m256 block holds about 65,536 x 4e-3 = 262 errors. The
+update budget of 512 flips a period covers them twice over, for the repeated and wrong flips of iterative
+decoding.
+
+Latency
+~~~~~~~
+
+B[i] arrives during T(i) and leaves during T(i+6). From its first word in to its last payload word out it
+spends at most seven periods in the core, against the eight that the requirements allow. At m256 seven
+periods are 3,584 cycles, 3.4 us.
+
+Cells, macros and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell budget is an estimate until the first synthesis replaces it. ``DECODERS`` is then set to come
+nearest the planned 50,000 cells. If the design is still off with ``DECODERS`` at the end of its range, the
+planned size is corrected, never padded or cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate)
+   * - ingest and syndrome (row syndrome, 128-column two-row strip accumulator, row slot packing)
+     - 15,000
+   * - decoders, 4 x 7,500 (closed form with log and root tables in logic)
+     - 30,000
+   * - correction and transposed address generator
+     - 4,000
+   * - window scheduler and syndrome FIFO
+     - 2,500
+   * - release path
+     - 4,000
+   * - bank arbiters, read and write multiplexers, bus repeaters
+     - 8,000
+   * - syndrome update lanes
+     - 4,000
+   * - registers and counters
+     - 2,000
+   * - total
+     - 69,500
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 14
+     - 19,662.7
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 10
+     - 2,340.8
+   * - total
+     - 
+     - 24
+     - 22,003.5
+
+At an average of 0.2 um2 a cell (an estimate), the planned 50,000 cells take 10,000 um2. At 48%
+utilization the die then needs (10,000 + 22,003.5) / 0.48 = 66,674 um2, and a 3:2 rectangle of that area is
+sqrt(1.5 x 66,674) = 316 um wide and 211 um high. Should synthesis confirm the budget of 69,500 cells
+(13,900 um2), the same rule gives 74,799 um2 and 335 x 223 um. The outline is fixed at RTL freeze from the
+synthesized area.
+
+Pin channels
+~~~~~~~~~~~~
+
+A data macro has 267 signal pins (clock, enable, write enable, 8 address, 128 write data, 128 read data),
+all on its left edge on M4. Inside a core margin of 2.16 um the core is 311.7 um wide. The seven pairs of
+macros take 14 x 16.72 = 234.1 um of it, which leaves 311.7 / 7 - 2 x 16.72 = 11.07 um for each common
+channel once it is snapped to the site grid. A channel of that width has 307 vertical tracks on M3 (36 nm
+pitch), 230 on M5 (48 nm) and 172 on M7 (64 nm), 709 in all, and the two macros of a pair bring 534 nets,
+75% of them. The channels therefore carry no power straps, and the pin escapes climb over the macros, where
+M5 and M7 offer another 609 tracks per macro less the share of the M5 straps.
+
+A syndrome macro has 208 signal pins, of which the 64 write mask pins are tied high in the wrapper. A pair
+brings 2 x 144 = 288 switching nets into its 8 um channel of 513 vertical tracks, 56% of them.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of the supply on each rail. Sign-off measures it at the typical corner, where that is
+21 mV of 0.7 V. The macros count 3 mW for each data macro and 1 mW for each syndrome macro, 52 mW in all, or
+74 mA at 0.7 V. The data macro row alone draws 60 mA along the south edge, 4.3 mA per macro through its M4
+supply pins. The cells' power comes from the sustained workload's activity. The block's supply pins are the
+M9 straps of the top mesh over the whole die, so the drop accumulates in the straps and followpins below
+them rather than across the die.
+
+
+Floorplan
+---------
+
+The die is the 3:2 landscape rectangle derived under Cells, macros and outline.
+
+The 14 data macros stand in one row along the south edge, unrotated, as seven pairs. The west macro of each
+pair is mirrored (MY), so the pin edges of both face a common channel that holds no cells. The correction
+unit and the bank arbiters sit in the band directly north of the row, with the buses of every stream along
+it. The ten syndrome macros stand in the middle of the logic band as five pin-facing pairs, with the
+decoders and the scheduler around them. The ingest sits west by the deinterleaver pins, the release east by
+the client pins, and the registers along the north edge by the AXI pins. Scan inputs enter on the west edge
+and scan outputs leave on the east edge.
+
+The power grid runs from followpins on M1 and M2 through straps on M5 and M6 to a mesh on M8 and M9, whose
+top straps are the block's supply pins, and it reaches the M4 supply pins of every macro. Signals use M1 to
+M7. Both macros obstruct M1 to M4.
+
+
+Clocking
+--------
+
+``clk`` enters on the west edge and ``aclk`` on the north edge. The tree balances the ``aclk`` sinks to the
+``clk`` sinks, so that paths between the domains see the same arrival at both ends. The project's own
+script measures the offset of their mean arrivals. The port registers of every edge must arrive within
+30 ps of the mean of their clock, because the port budgets count from that mean.
+
+The macros have their own clock branch, balanced among themselves and about 50 ps ahead of the flip-flops
+that drive them. This pays the macros' 50 ps input hold without a hold buffer on each of their 3,352 input
+pins (1,932 on the data macros and 1,420 on the syndrome macros), and it gives the read paths time. The
+margins below rest on the typical-only views (218 ps clock to output, 50 ps setup and hold), so they are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - budget
+   * - flip-flop to macro input
+     - 943 - 50 (early macro clock) - 50 (setup) - 30 (uncertainty) = 813 ps for clock to output, logic and
+       the bus along the macro row, which leaves about 500 ps to spare
+   * - macro output to flip-flop
+     - 943 + 50 (early macro clock) - 218 (clock to output) - 30 (uncertainty) = 745 ps for the read
+       multiplexers, the forward path and setup, or 723 ps once sign-off adds its 10% derate on the macros'
+       typical-only views
+   * - hold into a macro
+     - the data changes at least 50 ps plus the flip-flop's clock to output after the macro's edge, against
+       50 ps of hold and 5 ps of uncertainty (10 ps after the ECO)
+
+
+Verification and sign-off
+-------------------------
+
+The self-checking testbench is written from the interface, and ``design.json`` names its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run or test
+     - checks
+   * - ``+test=workload``
+     - sustained traffic at m256 with errors, measuring the input rate, the block latency and the decodes
+       dispatched per period
+   * - ``+test=m192``, ``+test=m128``
+     - the same traffic in the other modes
+   * - ``+test=core_reset``, ``+test=axi_reset``
+     - each reset alone in mid-traffic, and an access in the first cycle after it
+   * - ``+test=mode_change``
+     - MODE write and core reset between modes
+   * - ``+test=stalls``
+     - random and long ``in_valid`` gaps and ``out_ready`` stalls in every mode
+   * - ``+test=alignment``
+     - missing and misplaced ``in_sob``
+   * - ``+test=beyond_reach``
+     - error patterns that the decoder must reject, such as roots beyond the shortened codeword
+   * - ``+test=axi``
+     - registers, power-up values, reads against updates, and simultaneous AW and W
+   * - ``+test=review``
+     - the failing cases of the design review
+   * - ``+test=stress``
+     - m256 at a pre-FEC bit error rate of 4e-3 with the line rate held
+   * - ``tb/unit/fec_decoder_tb.sv``, ``fec_registers_tb.sv``, ``fec_data_side_tb.sv``, ``fec_window_tb.sv``
+     - the decoder, the register file, the data banks with correction, and the window scheduler and syndrome
+       lanes, each alone
+
+There is one level, so no partition views or flat-timing merge are needed. ``signoff/mannheim_fec.toml``
+signs off the A0 database. The hold-and-slew ECO runs on the routed A0 database and is signed off by its own
+configuration with the same locked limits, a frozen table, 10 ps hold uncertainty and 100 ps maximum data
+transition. Runs and their records are kept in ``runs/``.
