@@ -135,6 +135,7 @@ module fec_registers_tb;
   int read_handshakes;
   longint aclk_cycle;
   longint read_handshake_cycle;
+  longint write_handshake_cycle;
 
   always @(posedge aclk) begin
     aclk_cycle <= aclk_cycle + 1;
@@ -159,6 +160,7 @@ module fec_registers_tb;
       end
       if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
         write_handshakes <= write_handshakes + 1;
+        write_handshake_cycle <= aclk_cycle;
         if (writes_open + (s_axi_bvalid && s_axi_bready ? -1 : 0) != 0) begin
           check(1'b0, "second write accepted while a response is open");
         end
@@ -203,6 +205,37 @@ module fec_registers_tb;
       end
       last_rvalid_stalled <= s_axi_rvalid && !s_axi_rready;
       last_rdata <= s_axi_rdata;
+    end
+  end
+
+  // Cycle model of the ready and valid outputs. It starts at the first edge that samples aresetn low,
+  // because the outputs are undefined before it.
+  bit protocol_known;
+  bit model_write_ready;
+  bit model_read_ready;
+  bit model_bvalid;
+  bit model_rvalid;
+
+  always @(posedge aclk) begin
+    if (protocol_known) begin
+      check(s_axi_awready === model_write_ready && s_axi_wready === model_write_ready
+            && s_axi_arready === model_read_ready && s_axi_bvalid === model_bvalid && s_axi_rvalid === model_rvalid,
+            $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b, expected %b %b %b %b %b",
+                      s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                      model_write_ready, model_write_ready, model_read_ready, model_bvalid, model_rvalid));
+    end
+
+    if (!aresetn) begin
+      protocol_known <= 1'b1;
+      model_write_ready <= 1'b0;
+      model_read_ready <= 1'b0;
+      model_bvalid <= 1'b0;
+      model_rvalid <= 1'b0;
+    end else if (protocol_known) begin
+      model_write_ready <= !model_write_ready && s_axi_awvalid && s_axi_wvalid && (!model_bvalid || s_axi_bready);
+      model_bvalid <= (model_write_ready && s_axi_awvalid && s_axi_wvalid) || (model_bvalid && !s_axi_bready);
+      model_read_ready <= !model_read_ready && s_axi_arvalid && (!model_rvalid || s_axi_rready);
+      model_rvalid <= (model_read_ready && s_axi_arvalid) || (model_rvalid && !s_axi_rready);
     end
   end
 
@@ -386,6 +419,8 @@ module fec_registers_tb;
     logic [31:0] data;
     logic [31:0] earlier;
     longint ready_cycle;
+    longint offer_cycle;
+    int handshakes_before;
 
     passed = 0;
     failed = 0;
@@ -394,6 +429,7 @@ module fec_registers_tb;
     write_handshakes = 0;
     read_handshakes = 0;
     reset_seen = 1'b0;
+    protocol_known = 1'b0;
     clk_started = 1'b0;
     last_bvalid_stalled = 1'b0;
     last_rvalid_stalled = 1'b0;
@@ -475,6 +511,72 @@ module fec_registers_tb;
     finish_write(0);
     read_expect(ADDRESS_MODE, 32'd0, "write after a stalled response");
 
+    $display("ready rules with one write channel offered");
+    repeat (3) next_cycle();
+    handshakes_before = write_handshakes;
+    s_axi_awaddr = ADDRESS_MODE;
+    s_axi_wdata = 32'd2;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    repeat (4) next_cycle();
+    check(write_handshakes == handshakes_before, "write taken with AW alone");
+    s_axi_wvalid = 1'b1;
+    offer_cycle = aclk_cycle;
+    repeat (2) next_cycle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    check(write_handshakes == handshakes_before + 1 && write_handshake_cycle == offer_cycle + 1,
+          "AW first, both handshakes in the cycle after W");
+    finish_write(0);
+    read_expect(ADDRESS_MODE, 32'd2, "AW first");
+    handshakes_before = write_handshakes;
+    s_axi_wdata = 32'd1;
+    s_axi_wvalid = 1'b1;
+    repeat (4) next_cycle();
+    check(write_handshakes == handshakes_before, "write taken with W alone");
+    s_axi_awvalid = 1'b1;
+    offer_cycle = aclk_cycle;
+    repeat (2) next_cycle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    check(write_handshakes == handshakes_before + 1 && write_handshake_cycle == offer_cycle + 1,
+          "W first, both handshakes in the cycle after AW");
+    finish_write(0);
+    read_expect(ADDRESS_MODE, 32'd1, "W first");
+    offer_cycle = aclk_cycle;
+    start_read(ADDRESS_MODE);
+    check(read_handshake_cycle == offer_cycle + 1, "AR handshake in the cycle after arvalid");
+    finish_read(0, data);
+
+    $display("read and write of MODE at one edge");
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    fork
+      start_write(ADDRESS_MODE, 32'd2, 4'hF, 0, 0);
+      start_read(ADDRESS_MODE);
+    join
+    check(read_handshake_cycle == write_handshake_cycle, "AR and write handshakes at one edge");
+    fork
+      finish_write(0);
+      finish_read(0, data);
+    join
+    check(data == 32'd1, "read at the write handshake edge returns the old MODE");
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    fork
+      start_write(ADDRESS_MODE, 32'd0, 4'hF, 0, 0);
+      begin
+        next_cycle();
+        start_read(ADDRESS_MODE);
+      end
+    join
+    check(read_handshake_cycle == write_handshake_cycle + 1, "AR handshake in the first bvalid cycle");
+    fork
+      finish_write(0);
+      finish_read(0, data);
+    join
+    check(data == 32'd0, "read in the first bvalid cycle returns the new MODE");
+
     $display("reads with rready stalls");
     events_on = 1'b1;
     for (int n = 0; n < 20; n++) begin
@@ -487,6 +589,19 @@ module fec_registers_tb;
       start_read(ADDRESS_FAILED);
     join
     finish_read(0, data);
+
+    $display("random master on both channels");
+    fork
+      for (int n = 0; n < 300; n++) begin
+        repeat ($urandom_range(2)) next_cycle();
+        axi_write($urandom_range(3) == 0 ? 12'(4 * $urandom_range(9)) : ADDRESS_MODE, 32'($urandom_range(3)),
+                  4'($urandom_range(15)), $urandom_range(3), $urandom_range(3), $urandom_range(3));
+      end
+      for (int n = 0; n < 300; n++) begin
+        repeat ($urandom_range(2)) next_cycle();
+        axi_read(12'(4 * $urandom_range(9)), data, $urandom_range(3));
+      end
+    join
 
     $display("counters under random events");
     repeat (30) read_all();
@@ -520,6 +635,63 @@ module fec_registers_tb;
     // write in the first cycle after the reset
     axi_write(ADDRESS_MODE, 32'd1);
     read_expect(ADDRESS_MODE, 32'd1, "write in the first cycle after aresetn");
+
+    $display("aresetn for one edge");
+    next_cycle();
+    aresetn = 1'b0;
+    next_cycle();
+    aresetn = 1'b1;
+    offer_cycle = aclk_cycle;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    fork
+      start_write(ADDRESS_MODE, 32'd1, 4'hF, 0, 0);
+      start_read(ADDRESS_MODE);
+    join
+    check(write_handshake_cycle == offer_cycle + 1 && read_handshake_cycle == offer_cycle + 1,
+          "requests offered in cycle 0 are taken at the end of cycle 1");
+    fork
+      finish_write(0);
+      finish_read(0, data);
+    join
+    check(data == 32'd2, "MODE holds the active mode after one aresetn edge");
+
+    $display("aresetn at a handshake edge");
+    s_axi_awaddr = ADDRESS_MODE;
+    s_axi_wdata = 32'd0;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = ADDRESS_MODE;
+    s_axi_arvalid = 1'b1;
+    next_cycle();
+    check(s_axi_awready && s_axi_wready && s_axi_arready, "readies up in the cycle after the valids");
+    aresetn = 1'b0;
+    next_cycle();
+    aresetn = 1'b1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    repeat (4) next_cycle();
+    read_expect(ADDRESS_MODE, 32'd2, "write taken at an aresetn edge is dropped");
+
+    $display("aresetn with responses waiting");
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    fork
+      start_write(ADDRESS_MODE, 32'd1, 4'hF, 0, 0);
+      start_read(ADDRESS_DECODES);
+    join
+    repeat (2) next_cycle();
+    check(s_axi_bvalid && s_axi_rvalid, "both responses waiting");
+    aresetn = 1'b0;
+    next_cycle();
+    aresetn = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    repeat (4) next_cycle();
+    read_expect(ADDRESS_MODE, 32'd2, "MODE after aresetn with responses waiting");
+    axi_write(ADDRESS_MODE, 32'd1);
 
     $display("rst_n alone in mid-traffic");
     fork
