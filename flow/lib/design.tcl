@@ -1,0 +1,125 @@
+# Design queries
+
+# Order instances by the numbers in their names, so that bank 10 follows bank 9.
+proc natural_key {name} {
+  set key {}
+  foreach number [regexp -all -inline {[0-9]+} $name] {
+    lappend key [format %08d $number]
+  }
+  return [join $key .]
+}
+
+proc design_macros {master expected} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [natural_key [$inst getName]] [$inst getName] $inst]
+    }
+  }
+  if {[llength $found] != $expected} {
+    error "found [llength $found] instances of $master, expected $expected"
+  }
+  set ordered {}
+  foreach entry [lsort -index 0 [lsort -index 1 $found]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc matching_ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+proc port_side {name} {
+  foreach {side patterns} $::pin_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $side
+      }
+    }
+  }
+  return ""
+}
+
+# Follow a clock pin back through gates, buffers and inverters to its port.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  return [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [$master getName]]
+}
+
+# Pairs are macros 2p and 2p+1: the west one mirrored, pins facing the channel between them.
+proc macro_pairs {master expected} {
+  set macros [design_macros $master $expected]
+  set pairs {}
+  foreach {west east} $macros {
+    lappend pairs [list $west $east]
+  }
+  return $pairs
+}
+
+proc pair_channel {pair} {
+  lassign $pair west east
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  return [list [microns [$west_box xMax]] [microns [$west_box yMin]] \
+    [microns [$east_box xMin]] [microns [$east_box yMax]]]
+}
+
+proc pair_box {pair} {
+  lassign $pair west east
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  return [list [microns [$west_box xMin]] [microns [$west_box yMin]] \
+    [microns [$east_box xMax]] [microns [$east_box yMax]]]
+}

@@ -1,0 +1,89 @@
+# Post-route repair, fill and extraction
+
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $route_threads
+open_stage_corners detailed_route
+read_constraints 1
+set block [ord::get_db_block]
+
+proc extract_both_corners {spef} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# time the routed layout at both corners
+extract_both_corners [file join $build_dir detailed_route.spef]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair setup and hold on the extracted wires
+# Every net that touches a new, resized or moved cell loses its wires and is
+# routed again from fresh guides.
+set before [cell_state]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+set after [cell_state]
+set touched {}
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    puts "removed $name"
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "rerouting [dict size $touched] nets of [expr {[dict size $after] - [dict size $before]}] new and\
+  the changed cells"
+global_route -end_incremental
+detailed_route -output_drc [report_path finish_drc.rpt] \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $signal_top_layer -verbose 1
+
+# fill the rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# check the routing
+set violations [detailed_route -check_only -output_drc [report_path routed_drc.rpt]]
+check_antennas -report_file [report_path routed_antenna.rpt]
+
+# write the layout before extraction, which drops the router's patches
+save_stage routed
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] [file join $build_dir routed.v]
+puts "wrote routed.v"
+
+# extract and report timing
+extract_both_corners [file join $build_dir routed.spef]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 > [report_path routed_setup.rpt]
+report_checks -path_delay min -group_path_count 5 > [report_path routed_hold.rpt]
+report_clock_skew > [report_path routed_clock_skew.rpt]
+report_design_area
