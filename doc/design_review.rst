@@ -27,8 +27,8 @@ the plan's review and R14 to R18 from the second review of the plan.
        twice once the strip reader reads the corrected bit.
      - serious
      - A flip updates its crossing codeword only if the strip reader has already read the word, decided
-       when the flip is accepted. A strip read waits for flips queued to its word. No update waits for a
-       clear.
+       from its position at the start of the flip's accept cycle. A strip read waits for flips accepted or
+       queued to its word. No update waits for a clear.
      - ``+test=review``, ``tb/unit/fec_data_side_tb.sv``
    * - R3
      - A result of the oldest pair returns after the slide, or a flip in its column half updates it, but its
@@ -85,8 +85,9 @@ the plan's review and R14 to R18 from the second review of the plan.
        dispatch stalls above a pre-FEC bit error rate of about 2.9e-3.
      - serious
      - Ten update lanes, one per syndrome macro, and a data path of one flipped word a cycle. The design bit
-       error rate is 4e-3.
-     - ``+test=stress``
+       error rate is 4e-3 from B[1] on. Pair 0 after a core reset is never decoded, so B[0] is corrected
+       through pair 1 alone and cannot be fully corrected at 4e-3.
+     - ``+test=stress`` (4e-3 from B[1] on, 1e-3 in B[0])
    * - R11
      - The cell budget counted 5,000 cells per decoder and 5,000 for the multiplexers. Log and root tables,
        inversions, write selects and bus repeaters need about 9,900 and 8,500.
@@ -125,9 +126,11 @@ the plan's review and R14 to R18 from the second review of the plan.
        full correction queue, and a flip for the release buffer waits behind a blocked one, so the release
        starts late and the period stretches.
      - serious
-     - The strip reader leaves every fourth cycle of its banks to correction. Flips queue per bank, so a
-       flip for a free bank passes a blocked one, and flips for the release buffer go first.
-     - ``+test=workload`` (input rate at m256), ``+test=stress``
+     - While a flip for its buffer waits, the strip reader leaves at least one cycle in four of its banks to
+       correction, and otherwise it reads every cycle. Flips wait in one queue, from which a flip for a free
+       bank passes a blocked one, and flips for the release buffer go first.
+     - ``+test=workload`` (input rate at m256), ``+test=stress``, ``tb/unit/fec_data_side_tb.sv`` (a waiting
+       flip gets a cycle in four)
    * - R17
      - A release read bus of one word cannot finish a block within the period at m256 or m192, because 512
        or 384 reads plus the pipeline latency exceed P.
@@ -138,5 +141,7 @@ the plan's review and R14 to R18 from the second review of the plan.
      - With both resets low, MODE loads the active mode and the active mode loads MODE, so the mode after
        power-up is undefined.
      - serious
-     - With both resets low, MODE and the active mode both take m256.
+     - At every ``aclk`` edge that samples both resets low, MODE takes m256, and the active mode takes MODE
+       at the next ``clk`` edge with ``rst_n`` low. At power-up ``rst_n`` stays low for at least one ``clk``
+       edge after the first ``aclk`` edge at which both resets are low.
      - ``+test=axi`` (power-up values), ``tb/unit/fec_registers_tb.sv``

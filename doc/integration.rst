@@ -47,10 +47,13 @@ only the AXI slave. The block has no reset synchronizer, so you must drive each 
 clock, ``rst_n`` from the DSP's reset unit on ``clk`` and ``aresetn`` from the AXI interconnect's reset
 register on ``aclk``.
 
-At power-up assert both. While both are low the block sets its mode to m256. If the block must start in
-another mode, release ``aresetn`` first, write MODE, wait for the write response, and then release
-``rst_n``. Otherwise the order is free. After ``rst_n`` rises the core clears its syndrome memory for 64
-cycles before it takes traffic, and the deinterleaver's first words wait for ``in_ready``.
+At power-up assert both. While both are low the block loads MODE with m256 at every ``aclk`` edge, and the
+core takes its mode from MODE at the next ``clk`` edge with ``rst_n`` low. You must therefore hold ``rst_n``
+low for at least one ``clk`` edge after the first ``aclk`` edge at which both resets are low, or the core
+starts in an undefined mode. If the block must start in another mode, release ``aresetn`` first, write MODE,
+wait for the write response, and then release ``rst_n``. Otherwise the order is free. After ``rst_n`` rises
+the core clears its syndrome memory for 64 cycles before it takes traffic, and the deinterleaver's first words
+wait for ``in_ready``.
 
 Later, either reset may be asserted alone. A core reset drops every block in flight and clears the
 counters, and the AXI slave keeps working. An AXI reset leaves the core and both links running. A mode

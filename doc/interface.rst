@@ -218,11 +218,11 @@ core may leave gaps between words.
 Blocks leave whole and in order, each as its payload words in order. ``out_sob`` is high on payload word 0 of
 every block and low on every other word.
 
-B[i] leaves during T(i+6). Its first payload word is transferred after the last word of B[i+5] has been
-taken, and its last payload word before word 0 of B[i+7] can be taken. From first word in to last payload
-word out, a block therefore spends at most seven periods in the core. Blocks leave only as later blocks
-arrive, so when the deinterleaver stops after B[n], blocks up to B[n-5] leave and the last five stay inside
-until traffic resumes or a core reset drops them.
+B[i] leaves during T(i+6). Its first payload word is transferred after the last word of B[i+5] has been taken,
+and its last payload word before word 0 of B[i+7] can be taken. From first word in to last payload word out, a
+block therefore spends at most seven periods in the core. That is the design's figure, and the specification's
+limit is eight periods. Blocks leave only as later blocks arrive, so when the deinterleaver stops after B[n],
+blocks up to B[n-5] leave and the last five stay inside until traffic resumes or a core reset drops them.
 
 
 Correction
@@ -313,7 +313,8 @@ have no effect.
    * - [4]
      - core in reset (``rst_n`` low)
    * - [5]
-     - syndrome clear done, core ready for traffic (``in_ready`` has risen since the core reset)
+     - syndrome clear after the core reset done, core ready for traffic (set one ``clk`` cycle before
+       ``in_ready`` first rises)
    * - [6]
      - aligned, word 0 of B[0] taken
    * - [31:7]
@@ -322,8 +323,9 @@ have no effect.
 The six counters live in the core. Each is 32 bits wide, adds all events of one cycle at once, saturates at
 0xFFFFFFFF and clears on a core reset. They include events of every pair, including results of a pair that
 has just left the window. A read of a counter or of STATUS returns a copy that is taken at the ``aclk`` edge
-of the AR handshake. The copy holds every event of the ``clk`` cycles before that edge and none of the cycle
-that ends at it. Each of the 32 bits is taken at that one edge, so a read never mixes two counts.
+of the AR handshake. An event reaches its counter at the second ``clk`` edge after the cycle in which it
+happens, so the copy holds every event up to the third ``clk`` cycle before that edge and none of the last
+two. Each of the 32 bits is taken at that one edge, so a read never mixes two counts.
 BLOCKS_IN, BLOCKS_OUT and ALIGN_ERRORS count a link transfer within four ``clk`` cycles of it, and a read
 whose AR handshake comes later includes it.
 
@@ -375,8 +377,11 @@ AXI reset alone (``aresetn`` low, ``rst_n`` high)
 Both resets at power-up
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- At every edge that samples both resets low, MODE and the active mode are loaded with m256 (0). Before that
-  edge the outputs are undefined.
+- At every ``aclk`` edge that samples both resets low, MODE is loaded with m256 (0). The active mode takes
+  MODE at the next ``clk`` edge that samples ``rst_n`` low.
+- ``rst_n`` must therefore stay low for at least one ``clk`` edge after the first ``aclk`` edge at which both
+  resets are low. The active mode and STATUS[1:0] are undefined until that ``clk`` edge, and the outputs
+  are undefined before the first edge of their clock that samples their reset low.
 - The resets may rise in either order. If ``aresetn`` rises first, a write to MODE before ``rst_n`` rises sets
   the mode that the core starts in. If ``rst_n`` rises first, the core starts in m256, and MODE reads m256.
 
@@ -409,16 +414,20 @@ the core.
      - ingest write, strip read, release read and correction read or write in one cycle
      - Each bank serves one access a cycle with the priority ingest write, strip read, release read,
        correction. The loser waits. Ingest, strip reader and release never use the same buffer in one
-       period, so only correction ever waits.
+       period, so none of them waits for another, and correction waits for all three. The release holds
+       both banks of its buffer for the whole of its read phase. The strip reader gives cycles to correction
+       as the next row says.
    * - data bank
      - correction and strip reader on a word of B[i-1]
-     - The strip reader leaves every fourth cycle of the buffer's banks to correction. If the strip reader
-       has read the word when the flip is accepted, the flip also updates the crossing codeword's syndrome.
-       If not, a strip read of that word waits until the flip is written, so it reads the corrected bit, and
-       the flip updates only its own codeword. Either order gives consistent syndromes.
+     - While a flip for the buffer waits, the strip reader leaves at least one cycle in four of the
+       buffer's banks to correction, and otherwise it reads every cycle. The strip reader's position at the
+       start of the flip's accept cycle decides. If the strip reader has read the word by then, the flip
+       also updates the crossing codeword's syndrome. If not, a strip read of that word, in the accept cycle
+       or later, waits until the flip is written, so it reads the corrected bit, and the flip updates only
+       its own codeword. Either order gives consistent syndromes.
    * - data bank
      - correction and ingest on a word of B[i]
-     - The ingest writes each word in the cycle after it takes it, well before the row's syndrome is
+     - The ingest writes each word within two cycles of taking it, well before the row's syndrome is
        deposited, so no flip can reach a word that is still to be written.
    * - data bank
      - two flips in one word, or a read of a word with a write in flight
@@ -435,8 +444,8 @@ the core.
        read-modify-write forwards from the youngest write-back in flight to the same word, so none is lost.
    * - syndrome word
      - read and write of one word in the same cycle
-     - The memory returns the old word. An update read takes the new value from its forward path. A sweep
-       read returns the old value, and a codeword decoded from it is repaired by a later pass.
+     - The memory returns the old word. Update reads and sweep reads both take the new value from the
+       lane's forward path.
    * - syndrome word
      - update for a pair that has left the window
      - The update is dropped, and its data flip still goes ahead.

@@ -92,8 +92,9 @@ between the two domains is timed by STA and no synchronizer is needed.
 
 Both resets are synchronous and active low. ``rst_n`` resets the core and drops every block in flight.
 ``aresetn`` resets only the AXI slave. The MODE register and the core's active mode load each other so that
-neither reset alone changes the mode, and with both resets low both take m256. A mode change is a write to
-MODE followed by a core reset. The interface (section Resets) gives each case at the ports.
+neither reset alone changes the mode. With both resets low MODE takes m256, and the active mode takes it from
+MODE one ``clk`` edge later (rule 11). A mode change is a write to MODE followed by a core reset. The
+interface (section Resets) gives each case at the ports.
 
 After a core reset the core clears the whole syndrome memory, 640 words through ten write ports in 64 cycles,
 before it raises ``in_ready``.
@@ -201,8 +202,8 @@ The top, ``mannheim_fec``, joins the units, and ``fec_data_side`` groups those t
 packages ``fec_pkg``, ``fec_gf_pkg`` and ``fec_data_field_pkg`` hold the common sizes, the field arithmetic
 and the syndrome matrices.
 
-``DECODERS`` sets the size. Four are planned, and three to six are accepted, chosen at the first synthesis
-to come nearest the planned size.
+``DECODERS`` sets the size. Three to six are accepted, and the value is chosen at the first synthesis to
+come nearest the planned size. Decodes per period (under Sizes and margins) gives the chosen value.
 
 
 Memories
@@ -216,9 +217,16 @@ reader reads two rows a cycle, and it puts the two words of a row in different b
 whole row a cycle.
 
 Each bank serves one access a cycle with the fixed priority ingest write, strip read, release read,
-correction. Ingest, strip reader and release never share a buffer. Each stream has its own bus along the
-macro row: ingest write data, correction write data, strip read data (two words), release read data (two
-words) and correction read data.
+correction. Ingest, strip reader and release never share a buffer, and the release claims both banks of its
+buffer for the whole of its read phase. Each stream has its own bus along the macro row: ingest write data
+(one bus for bank 0 and one for bank 1 of every buffer), correction write data, strip read data (two words),
+release read data (two words) and correction read data.
+
+The bank arbiter drives the enable, write enable and address of every bank from registers. Write data comes
+from the three registered write buses through one 2:1 multiplexer per bank, whose select is registered too,
+so no arbitration logic lies between a register and a macro input. A correction read-modify-write reads the
+word, applies its mask and waits in one of three write-back slots for a free cycle of its bank. Three slots
+keep one flip a cycle going while the write-backs find their banks free.
 
 Syndromes. 10 ``fakeregfile_64x64`` macros with one read and one write port. A word holds two slots. The
 slot of codeword r in pair slot s is half r mod 2 (bits [31:0] for even r) of word 128s + r/2, and word w
@@ -242,17 +250,20 @@ Rules that close the known hazards
    matched only S1 and S3 would flip bits that do not clear the syndrome, and the stored syndrome would stop
    tracking the data.
 3. A flip updates its crossing codeword only if the strip reader has already read that word of that block.
-   The data side decides this from the strip reader's position when it accepts the flip, and a strip read
-   of a word with a flip queued or in flight waits for the flip's write. A flip in B[i] during T(i)
-   therefore never updates a crossing codeword, because the strip reader reads the corrected bit in T(i+1).
-   A flip in B[i-2] or an older block always does.
+   The data side decides this from the strip reader's position at the start of the flip's accept cycle. A
+   strip read of the word in the accept cycle, or of a word with a flip queued or in flight, waits for the
+   flip's write, so the position cannot pass the word between the decision and the write. A flip in B[i]
+   during T(i) therefore never updates a crossing codeword, because the strip reader reads the corrected bit
+   in T(i+1). A flip in B[i-2] or an older block always does while the crossing pair is in the window.
 4. Every result, queue entry and update carries its pair's sequence number. An update whose pair has left
    the window when it is written is dropped, and its data flip still goes ahead.
 5. A pair's slots are cleared at the start of the period in which it opens, before the strip reader starts.
    Until the clear is done the new pair is left out of the sweep, and every slot read of it, in the syndrome
    FIFO too, is discarded. Entries of the departed pair are discarded from the FIFO at the slide.
-6. The strip reader leaves every fourth cycle of its buffer's banks to correction. Flips are queued per bank,
-   so a flip for a free bank passes one for a busy bank, and flips for the release buffer go first.
+6. While a flip for its buffer waits, the strip reader leaves at least one cycle in four of that buffer's
+   banks to correction, and otherwise it reads every cycle. Flips wait in one queue, from which the oldest
+   flip whose bank is free is taken, so a flip for a free bank passes one for a busy bank. Flips for the
+   release buffer go first.
 7. The release of B[i-6] starts only when no flip for its buffer is queued, in a decoder or in flight. It
    reads both words of a row in one cycle.
 8. Flips of one result that fall in one data word are merged into one masked read-modify-write. Every data
@@ -261,7 +272,11 @@ Rules that close the known hazards
    correction unit always gets bank cycles, so the hold ends.
 10. A codeword read by the sweep while an update to it is in flight may be decoded against a stale
     syndrome. Data and syndromes stay consistent, and a later pass repairs the result.
-11. With both resets low, MODE and the active mode both take m256, so the mode after power-up is defined.
+11. At every ``aclk`` edge that samples both resets low, MODE is loaded with m256. The active mode takes MODE
+    at the next ``clk`` edge that samples ``rst_n`` low, because the core does not sample ``aresetn``, which
+    arrives too late in the ``aclk`` cycle for a ``clk`` register. At power-up ``rst_n`` must therefore stay
+    low for at least one ``clk`` edge after the first ``aclk`` edge at which both resets are low, and the
+    mode after power-up is then m256.
 
 
 Sizes and margins
@@ -273,8 +288,9 @@ budget or on the macros' typical-only abstract views, and the first synthesis an
 Decodes per period
 ~~~~~~~~~~~~~~~~~~
 
-With four decoders the core dispatches 4P = 8m syndromes a period. The window holds five pairs of m
-codewords, so that is 8m / 5m = 1.6 passes a period.
+The design has three decoders (``DECODERS`` = 3). Each takes one syndrome a cycle, so the core dispatches
+up to 3P = 6m syndromes a period, 1,536 in a 512-cycle period at m256. The window holds five pairs of m
+codewords, so that is 6m / 5m = 1.2 passes over the window a period, the same in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -284,20 +300,21 @@ codewords, so that is 8m / 5m = 1.6 passes a period.
      - codewords in the window
      - sweep reads per period, without and with skipping
    * - m256
-     - 2,048
-     - 1,280
-     - 1,024 to 2,048
-   * - m192
      - 1,536
+     - 1,280
+     - 768 to 2,048
+   * - m192
+     - 1,152
      - 960
-     - 768 to 1,536
+     - 576 to 1,536
    * - m128
-     - 1,024
+     - 768
      - 640
-     - 512 to 1,024
+     - 384 to 1,024
 
-A sweep read returns two slots, so feeding four decoders takes two reads a cycle. Reading up to four words
-a cycle leaves room to skip incomplete slots and zero syndromes and still keep every decoder fed.
+A sweep read returns two slots, so the decoders need ``DECODERS`` / 2 reads a cycle when no slot is skipped.
+The sweep reads four words a cycle, which leaves room to skip incomplete slots and zero syndromes and still
+keep every decoder fed.
 
 Data bank cycles
 ~~~~~~~~~~~~~~~~
@@ -327,7 +344,7 @@ The table counts the accesses of each bank of a buffer in one period, and what i
      - release reads
      - 256
      - 192
-     - 64
+     - 128
    * - B[i], B[i-1]
      - left for correction
      - 256
@@ -339,17 +356,24 @@ The table counts the accesses of each bank of a buffer in one period, and what i
      - 384
      - 256
 
-At m256 a block is 512 words, half in each bank. At m192 the 192 rows fill 384 slot words, and at m128 the
-128 rows use word 0 alone, which alternates between the banks. The correction unit sustains one flipped word
-a cycle, P read-modify-writes or 2P bank accesses a period. The window buffers alone offer 8P, so correction
+At m256 a block is 512 words, half in each bank. At m192 the 192 rows fill 384 slot words, and at m128 the 128
+rows use word 0 alone, which alternates between the banks. The release reads both words of a row in every
+mode, so at m128 it reads both banks for each of the 128 rows. The correction unit sustains one flipped word a
+cycle, P read-modify-writes or 2P bank accesses a period. The window buffers alone offer 8P, so correction
 uses at most a quarter of what is left to it.
 
 Strip reader
 ~~~~~~~~~~~~
 
 The strip reader waits for the clear of the new pair (13 cycles for 128 words on ten ports, about 15 with
-the handshakes). It then reads each 128-column strip two rows a cycle on three cycles of four, and deposits
-the strip's column syndromes two columns a cycle after the read.
+the handshakes). It then reads each 128-column strip two rows a cycle, and deposits the strip's column
+syndromes two columns a cycle after the read. A strip of m rows takes m/2 reads of two rows. At m192 the
+second strip holds only 64 columns, so it deposits 32 times.
+
+The strip reader reads in every cycle unless a flip for its buffer waits (rule 6). It then leaves at least
+one cycle in four to correction, so under a steady stream of such flips its reads take up to a third longer.
+The done-by cycles below were measured in the data-side unit testbench at the line rate, with flips and
+without, over 41 seeds. They count from the first cycle of the period.
 
 .. list-table::
    :header-rows: 1
@@ -362,27 +386,26 @@ the strip's column syndromes two columns a cycle after the read.
      - margin to P
    * - m256
      - 2
-     - 2 x 171
+     - 2 x 128
      - 2 x 64
-     - about 491
-     - 21
+     - 401 to 425
+     - 87 to 111
    * - m192
      - 2
-     - 2 x 128
+     - 2 x 96
      - 64 + 32
-     - about 373
-     - 11
+     - 305 to 330
+     - 54 to 79
    * - m128
      - 1
-     - 86
      - 64
-     - about 168
-     - 88
+     - 64
+     - 141 to 167
+     - 89 to 115
 
-A strip of m rows takes m/2 pair reads, stretched by 4/3 (at m256, 128 x 4/3 = 171). At m192 the second
-strip holds only 64 columns, so it deposits 32 times. A period cannot end before the strip reader is done,
-so a column deposit that waits on its lane for longer than the margin stretches the period. The margin at
-m192 is thin for that reason.
+A period cannot end before the strip reader is done, so a column deposit that waits on its lane for longer
+than the margin stretches the period. If flips for the strip buffer waited in every cycle, the reads would
+take 2 x 171, 2 x 128 and 86 cycles, and the margins would fall to about 21, 11 and 88 cycles.
 
 Release
 ~~~~~~~
@@ -460,12 +483,17 @@ At the design pre-FEC bit error rate of 4e-3 an m256 block holds about 65,536 x 
 update budget of 512 flips a period covers them twice over, for the repeated and wrong flips of iterative
 decoding.
 
+The design error rate holds from B[1] on. Pair 0 after a core reset is never decoded, so B[0] is corrected
+through pair 1 alone, one codeword for each of its bits instead of two, and at 4e-3 some columns of B[0]
+hold more errors than one codeword can correct. The stress run therefore puts a rate of 1e-3 into B[0] and
+4e-3 into every later block.
+
 Latency
 ~~~~~~~
 
-B[i] arrives during T(i) and leaves during T(i+6). From its first word in to its last payload word out it
-spends at most seven periods in the core, against the eight that the requirements allow. At m256 seven
-periods are 3,584 cycles, 3.4 us.
+The latency limit is eight block periods from the first word of a block in to its last payload word out.
+The design needs seven by construction, because B[i] arrives during T(i) and leaves during T(i+6). At m256
+with steady traffic seven periods are 3,584 cycles, 3.4 us.
 
 Cells, macros and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -481,8 +509,8 @@ planned size is corrected, never padded or cut.
      - cells (estimate)
    * - ingest and syndrome (row syndrome, 128-column two-row strip accumulator, row slot packing)
      - 15,000
-   * - decoders, 4 x 7,500 (closed form with log and root tables in logic)
-     - 30,000
+   * - each decoder (closed form with log and root tables in logic)
+     - 7,500
    * - correction and transposed address generator
      - 4,000
    * - window scheduler and syndrome FIFO
@@ -495,8 +523,8 @@ planned size is corrected, never padded or cut.
      - 4,000
    * - registers and counters
      - 2,000
-   * - total
-     - 69,500
+   * - total without the decoders
+     - 39,500
 
 .. list-table::
    :header-rows: 1
@@ -520,9 +548,8 @@ planned size is corrected, never padded or cut.
 
 At an average of 0.2 um2 a cell (an estimate), the planned 50,000 cells take 10,000 um2. At 48%
 utilization the die then needs (10,000 + 22,003.5) / 0.48 = 66,674 um2, and a 3:2 rectangle of that area is
-sqrt(1.5 x 66,674) = 316 um wide and 211 um high. Should synthesis confirm the budget of 69,500 cells
-(13,900 um2), the same rule gives 74,799 um2 and 335 x 223 um. The outline is fixed at RTL freeze from the
-synthesized area.
+sqrt(1.5 x 66,674) = 316 um wide and 211 um high. The outline is fixed at RTL freeze from the synthesized
+area by the same rule.
 
 Pin channels
 ~~~~~~~~~~~~
@@ -630,7 +657,7 @@ The self-checking testbench is written from the interface, and ``design.json`` n
    * - ``+test=review``
      - the failing cases of the design review
    * - ``+test=stress``
-     - m256 at a pre-FEC bit error rate of 4e-3 with the line rate held
+     - m256 at a pre-FEC bit error rate of 4e-3 from B[1] on and 1e-3 in B[0], with the line rate held
    * - ``tb/unit/fec_decoder_tb.sv``, ``fec_registers_tb.sv``, ``fec_data_side_tb.sv``, ``fec_window_tb.sv``
      - the decoder, the register file, the data banks with correction, and the window scheduler and syndrome
        lanes, each alone
