@@ -8,6 +8,7 @@ module mannheim_fec_tb;
   localparam int MAX_PAYLOAD_WORDS = 452;
   localparam int MAX_EVENTS = 512;
   localparam longint RUN_CYCLE_LIMIT = 150000;
+  localparam int CLEAR_QUEUE_CYCLES = 32;
 
   localparam logic [11:0] ADDRESS_MODE = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h004;
@@ -771,6 +772,9 @@ module mannheim_fec_tb;
   int sob_override_word[16];
   bit sob_override_value[16];
   bit expect_line_rate = 1'b0;
+  bit pace_line_rate = 1'b0;
+  int pace_credit = 0;
+  int early_ready_drops = 0;
 
   function automatic logic sob_for(input int block, input int word);
     logic value;
@@ -828,23 +832,18 @@ module mannheim_fec_tb;
   int reset_edge_count = 0;
 
   // model of the AXI slave
-  bit previous_areset_low = 1'b0;
   bit axi_started = 1'b0;
-  bit aw_held = 1'b0;
-  bit w_held = 1'b0;
-  logic [11:0] held_address;
-  logic [31:0] held_data;
-  logic [3:0] held_strobe;
-  bit write_waiting = 1'b0;
-  longint write_ready_edge = 0;
-  bit read_waiting = 1'b0;
-  longint read_edge = 0;
+  bit expected_write_ready = 1'b0;
+  bit expected_arready = 1'b0;
+  bit expected_bvalid = 1'b0;
+  bit expected_rvalid = 1'b0;
+  string previous_axi_inputs = "";
   bit previous_bvalid_hold = 1'b0;
   logic [1:0] previous_bresp;
   bit previous_rvalid_hold = 1'b0;
   logic [31:0] previous_rdata;
   logic [1:0] mode_register = MODE_M256;
-  longint last_write_cycle = 0;
+  logic [1:0] mode_next = MODE_M256;
   longint snapshot_cycle = 0;
   logic [1:0] snapshot_mode_register;
   logic [31:0] snapshot_status;
@@ -886,6 +885,8 @@ module mannheim_fec_tb;
     logic input_taken;
     logic output_taken;
     bit expected_ready;
+    bit ahead_of_line_rate;
+    int blocks_out_before;
     int source;
     logic [127:0] expected;
     logic [127:0] mask;
@@ -910,25 +911,24 @@ module mannheim_fec_tb;
         end
       end
 
-      if (previous_areset_low && !aresetn) begin
-        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
-          fail("an AXI ready or valid is high while aresetn is low");
+      // Compare the readies and valids with what the last aclk cycle called for
+      // The rule is applied to the outputs that the slave really drove, so that each failure names one step.
+      if (axi_started) begin
+        if (s_axi_awready !== expected_write_ready || s_axi_wready !== expected_write_ready) begin
+          fail($sformatf("awready %b, wready %b, expected %b (last aclk cycle: %s)", s_axi_awready, s_axi_wready,
+                         expected_write_ready, previous_axi_inputs));
         end
-      end else if (previous_areset_low) begin
-        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
-          fail("bvalid or rvalid high in the first cycle after aresetn");
+        if (s_axi_arready !== expected_arready) begin
+          fail($sformatf("arready %b, expected %b (last aclk cycle: %s)", s_axi_arready, expected_arready,
+                         previous_axi_inputs));
         end
-      end else if (axi_started) begin
-        if (s_axi_awready !== (!aw_held && s_axi_bvalid !== 1'b1)) begin
-          fail($sformatf("awready is %b with awvalid %b, bvalid %b and %0d write addresses held", s_axi_awready,
-                         s_axi_awvalid, s_axi_bvalid, aw_held));
+        if (s_axi_bvalid !== expected_bvalid) begin
+          fail($sformatf("bvalid %b, expected %b (last aclk cycle: %s)", s_axi_bvalid, expected_bvalid,
+                         previous_axi_inputs));
         end
-        if (s_axi_wready !== (!w_held && s_axi_bvalid !== 1'b1)) begin
-          fail($sformatf("wready is %b with wvalid %b, bvalid %b and %0d write data held", s_axi_wready, s_axi_wvalid,
-                         s_axi_bvalid, w_held));
-        end
-        if (s_axi_arready !== (s_axi_rvalid !== 1'b1)) begin
-          fail($sformatf("arready is %b with arvalid %b and rvalid %b", s_axi_arready, s_axi_arvalid, s_axi_rvalid));
+        if (s_axi_rvalid !== expected_rvalid) begin
+          fail($sformatf("rvalid %b, expected %b (last aclk cycle: %s)", s_axi_rvalid, expected_rvalid,
+                         previous_axi_inputs));
         end
       end
 
@@ -940,59 +940,14 @@ module mannheim_fec_tb;
         fail("the read response changed before rready");
       end
 
-      // a held write is performed when bvalid first rises
-      if (write_waiting && s_axi_bvalid === 1'b1) begin
-        write_waiting = 1'b0;
-        aw_held = 1'b0;
-        w_held = 1'b0;
-        last_write_cycle = cycle;
-        if ((held_address & 12'hffc) == ADDRESS_MODE && held_strobe[0] && held_data[1:0] != 2'd3) begin
-          mode_register = held_data[1:0];
-        end
-      end else if (write_waiting && cycle - write_ready_edge > 4) begin
-        fail("bvalid did not rise within two aclk cycles of the write");
-        write_waiting = 1'b0;
-        aw_held = 1'b0;
-        w_held = 1'b0;
-      end
-      if (read_waiting && s_axi_rvalid === 1'b1) begin
-        read_waiting = 1'b0;
-      end else if (read_waiting && cycle - read_edge > 4) begin
-        fail("rvalid did not rise within two aclk cycles of the AR handshake");
-        read_waiting = 1'b0;
-      end
-
       aw_handshake = s_axi_awvalid && s_axi_awready === 1'b1;
       w_handshake = s_axi_wvalid && s_axi_wready === 1'b1;
       ar_handshake = s_axi_arvalid && s_axi_arready === 1'b1;
       b_handshake = s_axi_bvalid === 1'b1 && s_axi_bready;
       r_handshake = s_axi_rvalid === 1'b1 && s_axi_rready;
 
-      if (aw_handshake) begin
-        if (aw_held) begin
-          fail("awready took a second write address");
-        end
-        aw_held = 1'b1;
-        held_address = s_axi_awaddr;
-      end
-      if (w_handshake) begin
-        if (w_held) begin
-          fail("wready took a second write data");
-        end
-        w_held = 1'b1;
-        held_data = s_axi_wdata;
-        held_strobe = s_axi_wstrb;
-      end
-      if (aw_held && w_held && !write_waiting) begin
-        write_waiting = 1'b1;
-        write_ready_edge = cycle;
-      end
+      // Take a read copy at its AR handshake
       if (ar_handshake) begin
-        if (read_waiting) begin
-          fail("arready took a second read");
-        end
-        read_waiting = 1'b1;
-        read_edge = cycle;
         snapshot_cycle = cycle;
         snapshot_mode_register = mode_register;
         snapshot_status = {25'd0, phase == PHASE_RUN, phase == PHASE_DISCARD || phase == PHASE_RUN,
@@ -1002,6 +957,15 @@ module mannheim_fec_tb;
           snapshot_status_change = reset_change_cycle;
         end
       end
+
+      // Perform a write at its handshake, visible from the next aclk cycle on
+      mode_next = mode_register;
+      if (aw_handshake && w_handshake && aresetn) begin
+        if ((s_axi_awaddr & 12'hffc) == ADDRESS_MODE && s_axi_wstrb[0] && s_axi_wdata[1:0] != 2'd3) begin
+          mode_next = s_axi_wdata[1:0];
+        end
+      end
+
       aw_handshakes += aw_handshake;
       w_handshakes += w_handshake;
       b_handshakes += b_handshake;
@@ -1023,18 +987,33 @@ module mannheim_fec_tb;
       previous_rvalid_hold = s_axi_rvalid === 1'b1 && !r_handshake && aresetn;
       previous_rdata = s_axi_rdata;
 
-      // requests taken at a reset edge are dropped
+      // Derive the next cycle's readies and valids
+      // Each ready is raised for one cycle, the cycle after both valids are first seen with no response
+      // waiting or one being taken, and each response rises in the cycle after its handshake.
+      previous_axi_inputs = $sformatf("aresetn %b awvalid %b wvalid %b awready %b wready %b bvalid %b bready %b arvalid %b arready %b rvalid %b rready %b",
+                                      aresetn, s_axi_awvalid, s_axi_wvalid, s_axi_awready, s_axi_wready,
+                                      s_axi_bvalid, s_axi_bready, s_axi_arvalid, s_axi_arready, s_axi_rvalid,
+                                      s_axi_rready);
       if (!aresetn) begin
-        aw_held = 1'b0;
-        w_held = 1'b0;
-        write_waiting = 1'b0;
-        read_waiting = 1'b0;
+        expected_write_ready = 1'b0;
+        expected_arready = 1'b0;
+        expected_bvalid = 1'b0;
+        expected_rvalid = 1'b0;
+      end else begin
+        expected_write_ready = s_axi_awvalid && s_axi_wvalid && s_axi_awready !== 1'b1 && s_axi_wready !== 1'b1 &&
+                               (s_axi_bvalid !== 1'b1 || s_axi_bready);
+        expected_arready = s_axi_arvalid && s_axi_arready !== 1'b1 && (s_axi_rvalid !== 1'b1 || s_axi_rready);
+        expected_bvalid = (aw_handshake && w_handshake) || (s_axi_bvalid === 1'b1 && !s_axi_bready);
+        expected_rvalid = ar_handshake || (s_axi_rvalid === 1'b1 && !s_axi_rready);
+      end
+
+      // Drop requests taken at a reset edge and load MODE
+      if (!aresetn) begin
         previous_bvalid_hold = 1'b0;
         previous_rvalid_hold = 1'b0;
-        mode_register = rst_n ? active_mode : MODE_M256;
+        mode_next = rst_n ? active_mode : MODE_M256;
         axi_started = 1'b1;
       end
-      previous_areset_low = !aresetn;
     end
 
     // Check the core side
@@ -1090,10 +1069,25 @@ module mannheim_fec_tb;
         end
       end
       PHASE_RUN: begin
+        // Accept in_ready low before the last word only while the new pair's slots are cleared, and only
+        // for a block that arrives ahead of the line rate
         expected_ready = words_taken < words_per_block;
-        if (in_ready !== expected_ready) begin
-          fail($sformatf("in_ready is %b in T(%0d) with %0d words of B[%0d] taken, expected %b", in_ready,
-                         period_index, words_taken, period_index, expected_ready));
+        ahead_of_line_rate = longint'(words_taken) * period >
+                             (cycle - period_first_cycle) * words_per_block + period;
+        if (in_ready === 1'b0 && expected_ready && ahead_of_line_rate &&
+            cycle - period_first_cycle + 1 > CLEAR_QUEUE_CYCLES) begin
+          fail($sformatf("in_ready is 0 in cycle %0d of T(%0d) with %0d words of B[%0d] taken, after the slot clear",
+                         cycle - period_first_cycle + 1, period_index, words_taken, period_index));
+        end else if (in_ready === 1'b0 && expected_ready && ahead_of_line_rate) begin
+          early_ready_drops++;
+          if (early_ready_drops <= 3) begin
+            $display("bench: in_ready low in cycle %0d of T(%0d) with %0d words taken, ahead of the line rate",
+                     cycle - period_first_cycle + 1, period_index, words_taken);
+          end
+        end else if (in_ready !== expected_ready) begin
+          fail($sformatf("in_ready is %b in cycle %0d of T(%0d) with %0d words of B[%0d] taken, expected %b",
+                         in_ready, cycle - period_first_cycle + 1, period_index, words_taken, period_index,
+                         expected_ready));
         end
       end
       default: begin
@@ -1143,6 +1137,7 @@ module mannheim_fec_tb;
     end
 
     // Check a payload word taken by the client
+    blocks_out_before = blocks_out;
     if (output_taken && phase == PHASE_RUN && period_index >= blocks_out + 6) begin
       source = block_source[blocks_out];
       expected = payload[source][out_word];
@@ -1175,7 +1170,7 @@ module mannheim_fec_tb;
 
     // End the period
     if (phase == PHASE_RUN && cycle - period_first_cycle + 1 >= period && words_taken == words_per_block &&
-        (period_index < 6 || blocks_out >= period_index - 5)) begin
+        (period_index < 6 || blocks_out_before >= period_index - 5)) begin
       if (expect_line_rate && cycle - period_first_cycle + 1 != period) begin
         fail($sformatf("T(%0d) lasted %0d cycles with steady traffic, not %0d", period_index,
                        cycle - period_first_cycle + 1, period));
@@ -1199,14 +1194,14 @@ module mannheim_fec_tb;
       expected_align_errors = 0;
       clear_late_reported = 1'b0;
       active_mode = aresetn ? mode_register : MODE_M256;
-      if (!aresetn) begin
-        mode_register = MODE_M256;
-      end
       if (reset_edge_count < MAX_EVENTS) begin
         reset_edges[reset_edge_count++] = cycle;
       end
     end
     previous_reset_low = !sampled_reset;
+    if (aclk) begin
+      mode_register = mode_next;
+    end
     offer_pending = out_valid === 1'b1 && !out_ready && sampled_reset;
     offered_data = out_data;
     offered_sob = out_sob;
@@ -1226,7 +1221,14 @@ module mannheim_fec_tb;
         gap_left--;
         in_valid <= 1'b0;
       end else if (transmit_block < transmit_limit && !transmit_pause) begin
-        if (gap_percent > 0 && random_below(100) < gap_percent) begin
+        if (pace_line_rate && pace_credit < period) begin
+          in_valid <= 1'b0;
+        end else if (pace_line_rate) begin
+          pace_credit -= period;
+          in_valid <= 1'b1;
+          in_data <= transmit_word(transmit_block, transmit_word_index);
+          in_sob <= sob_for(transmit_block, transmit_word_index);
+        end else if (gap_percent > 0 && random_below(100) < gap_percent) begin
           gap_left = random_below(gap_longest);
           in_valid <= 1'b0;
         end else begin
@@ -1237,6 +1239,14 @@ module mannheim_fec_tb;
       end else begin
         in_valid <= 1'b0;
       end
+    end
+
+    // Spread the words evenly at the line rate when pacing
+    pace_credit += words_per_block;
+    if (!pace_line_rate) begin
+      pace_credit = period;
+    end else if (pace_credit > 2 * period) begin
+      pace_credit = 2 * period;
     end
 
     // Drive the client's ready
@@ -1400,7 +1410,7 @@ module mannheim_fec_tb;
         if (data[31:7] !== 0 || data[3:2] !== 0) begin
           fail($sformatf("STATUS read %h has reserved bits set", data));
         end
-        if (edge_cycle - snapshot_status_change > 8 && edge_cycle - reset_change_cycle > 8 &&
+        if (edge_cycle - snapshot_status_change > 1 && edge_cycle - reset_change_cycle > 1 &&
             data[6:0] !== snapshot_status[6:0]) begin
           fail($sformatf("STATUS read %h, expected %h", data, snapshot_status));
         end
@@ -1670,12 +1680,14 @@ module mannheim_fec_tb;
     int blocks;
     blocks = 12;
 
-    // Hold the line rate with steady traffic
+    // Send at the line rate, spread evenly, where in_ready must not fall
     change_mode(mode);
     new_segment(blocks, 32'h5eed0000 + mode);
     add_random_errors(0, blocks - 1, per_block);
     expect_line_rate = 1'b1;
+    pace_line_rate = 1'b1;
     run_segment(blocks, 0);
+    pace_line_rate = 1'b0;
     expect_line_rate = 1'b0;
     check_counters(1'b0, released_error_count(blocks), payload_mismatches == 0);
 
@@ -1986,6 +1998,7 @@ module mannheim_fec_tb;
         end
       join
     end
+    overlap_requests();
     axi_write(ADDRESS_MODE, 32'd0);
 
     // Run clean traffic with the counters read back to back
@@ -2010,6 +2023,45 @@ module mannheim_fec_tb;
     wait_cycles(20);
     check_block_counters();
     check_counters(1'b1, 0, payload_mismatches == 0);
+  endtask
+
+  // Offer a second write and read while the first responses wait
+  task automatic overlap_requests();
+    int writes;
+    int reads;
+    int responses;
+    int data_responses;
+    writes = aw_handshakes;
+    reads = ar_handshakes;
+    responses = b_handshakes;
+    data_responses = r_handshakes;
+    s_axi_awaddr <= ADDRESS_MODE;
+    s_axi_wdata <= 32'd2;
+    s_axi_wstrb <= 4'hf;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    s_axi_araddr <= ADDRESS_STATUS;
+    s_axi_arvalid <= 1'b1;
+    wait (aw_handshakes != writes);
+    s_axi_wdata <= 32'd1;
+    wait (ar_handshakes != reads);
+    s_axi_araddr <= ADDRESS_MODE;
+    repeat (6) @(posedge aclk);
+    if (aw_handshakes != writes + 1 || ar_handshakes != reads + 1) begin
+      fail("a request was taken while the response of its channel waited");
+    end
+
+    // Take both responses and let the second requests through
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+    wait (aw_handshakes == writes + 2 && ar_handshakes == reads + 2);
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    wait (b_handshakes == responses + 2 && r_handshakes == data_responses + 2);
+    s_axi_bready <= 1'b0;
+    s_axi_rready <= 1'b0;
+    read_expect(ADDRESS_MODE, 1, "MODE after two overlapping writes");
   endtask
 
   task automatic test_review();
