@@ -195,10 +195,11 @@ while the core discards words before B[0]. From T(0) on, ``in_ready`` is low fro
 word of B[i] is taken to the end of T(i), and it is high in the first cycle of T(i+1). If T(i+1) begins in
 the cycle after the last word of B[i], ``in_ready`` stays high.
 
-While a block still has words to come, ``in_ready`` is high, with one exception. The row syndromes of a new
-block wait in a short queue until the new pair's slots are cleared, about 13 cycles into the period, and
-``in_ready`` falls while that queue is nearly full. This can happen only when words arrive faster than the
-line rate of the mode, and no word is lost.
+While a block still has words to come and arrives at or below the line rate of the mode, ``in_ready`` is
+high. A block that arrives faster than the line rate can see ``in_ready`` fall before its last word, at any
+point of the period. Its row syndromes wait in a short queue while the syndrome memory is busy with the new
+pair's clear, the column syndromes of the previous block and the sweep, and ``in_ready`` falls while that
+queue is nearly full. No word is lost, and the period still ends as stated above.
 
 A period therefore lasts at least P cycles, which sets the highest input rate. At m256, with ``in_valid`` and
 ``out_ready`` high in every cycle, every period lasts exactly 512 cycles and ``in_ready`` never falls after it

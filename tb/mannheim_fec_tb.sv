@@ -8,7 +8,6 @@ module mannheim_fec_tb;
   localparam int MAX_PAYLOAD_WORDS = 452;
   localparam int MAX_EVENTS = 512;
   localparam longint RUN_CYCLE_LIMIT = 150000;
-  localparam int CLEAR_QUEUE_CYCLES = 32;
 
   localparam logic [11:0] ADDRESS_MODE = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h004;
@@ -1069,16 +1068,11 @@ module mannheim_fec_tb;
         end
       end
       PHASE_RUN: begin
-        // Accept in_ready low before the last word only while the new pair's slots are cleared, and only
-        // for a block that arrives ahead of the line rate
+        // Accept in_ready low before the last word only for a block that arrives ahead of the line rate
         expected_ready = words_taken < words_per_block;
         ahead_of_line_rate = longint'(words_taken) * period >
                              (cycle - period_first_cycle) * words_per_block + period;
-        if (in_ready === 1'b0 && expected_ready && ahead_of_line_rate &&
-            cycle - period_first_cycle + 1 > CLEAR_QUEUE_CYCLES) begin
-          fail($sformatf("in_ready is 0 in cycle %0d of T(%0d) with %0d words of B[%0d] taken, after the slot clear",
-                         cycle - period_first_cycle + 1, period_index, words_taken, period_index));
-        end else if (in_ready === 1'b0 && expected_ready && ahead_of_line_rate) begin
+        if (in_ready === 1'b0 && expected_ready && ahead_of_line_rate) begin
           early_ready_drops++;
           if (early_ready_drops <= 3) begin
             $display("bench: in_ready low in cycle %0d of T(%0d) with %0d words taken, ahead of the line rate",
