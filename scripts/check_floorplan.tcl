@@ -249,79 +249,131 @@ check "signal layers" [expr {[llength $high_pins] == 0 && $high_wires == 0}] \
   "[llength $high_pins] pins and $high_wires wire segments of $routed routed nets above $signal_top_layer"
 
 # scan chains
-proc reachable_sinks {net depth} {
-  set sinks {}
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend sinks [list port [$bterm getName]]
+# Timing-driven placement rebuffers the functional loads of a flop's output and
+# may leave the next scan input behind any of its repeaters, clock inverters
+# (CKINVDC) among them, or beside a functional output port. Each scan input is
+# therefore traced back through repeaters, known by their one input and one
+# output rather than by name, to the flop or port that drives it.
+set repeater_masters [dict create]
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![dict exists $::repeater_masters $name]} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      switch [$mterm getIoType] {
+        INPUT {incr inputs}
+        OUTPUT {incr outputs}
+      }
     }
+    dict set ::repeater_masters $name [expr {$inputs == 1 && $outputs == 1 && ![$master isBlock] && ![is_register $inst]}]
   }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+  return [dict get $::repeater_masters $name]
+}
+
+proc scan_source {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend sinks [list flop $inst]
-    } elseif {$depth < 16 && [regexp {^(BUF|INV|HB)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend sinks {*}[reachable_sinks [$output getNet] [expr {$depth + 1}]]
-        }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return [list none [$net getName]]
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst] && [[$driver getMTerm] getName] eq "QN"} {
+      return [list flop [$inst getName]]
+    }
+    if {![is_repeater $inst]} {
+      return [list cell "[$inst getName] ([[$inst getMaster] getName])"]
+    }
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
       }
     }
   }
-  return $sinks
+  return [list none deep]
 }
 
 set plain_registers 0
-set scan_flops 0
+set scan_flops {}
 foreach inst $cells {
   if {[is_scan_flop $inst]} {
-    incr scan_flops
+    lappend scan_flops $inst
   } elseif {[is_register $inst]} {
     incr plain_registers
   }
 }
-check "full scan" [expr {$plain_registers == 0 && $scan_flops > 0}] \
-  "$scan_flops scan flops, $plain_registers registers without scan"
+check "full scan" [expr {$plain_registers == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, $plain_registers registers without scan"
 
+# link each scan input and scan output to its source
+set next [dict create]
+set sources [dict create]
+foreach inst $scan_flops {
+  set source [scan_source [[$inst findITerm SI] getNet]]
+  dict set sources [$inst getName] $source
+  dict lappend next $source [list flop $inst]
+}
 set chain_count [llength [matching_ports {scan_in*}]]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  if {$bterm ne "NULL"} {
+    dict lappend next [scan_source [$bterm getNet]] [list port "scan_out\[$chain\]"]
+  }
+}
+
+# walk the chains
 set expected_chains [expr {$scan_chains_core + 1}]
 set visited [dict create]
 set chain_faults {}
 set core_lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set wanted_clock [expr {$chain < $scan_chains_core ? $scan_core_clock : $scan_register_clock}]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set source [list port "scan_in\[$chain\]"]
   set length 0
   set ended 0
-  while {$net ne "NULL" && $length <= $scan_flops} {
-    set sinks [reachable_sinks $net 0]
-    set flops [lsearch -all -inline -index 0 $sinks flop]
-    set ports [lsearch -all -inline -index 0 $sinks port]
-    if {[llength $flops] == 0 && [llength $ports] == 1 && [lindex $ports 0 1] eq "scan_out\[$chain\]"} {
-      set ended 1
+  while {1} {
+    set sinks [expr {[dict exists $next $source] ? [dict get $next $source] : {}}]
+    if {[llength $sinks] != 1} {
+      lappend chain_faults "chain $chain forks or breaks after $length flops ([llength $sinks] sinks)"
       break
     }
-    if {[llength $flops] != 1} {
-      lappend chain_faults "chain $chain forks or breaks after $length flops"
+    lassign [lindex $sinks 0] kind sink
+    if {$kind eq "port"} {
+      if {$sink eq "scan_out\[$chain\]"} {
+        set ended 1
+      } else {
+        lappend chain_faults "chain $chain ends at $sink"
+      }
       break
     }
-    set flop [lindex $flops 0 1]
-    set name [$flop getName]
+    set name [$sink getName]
     if {[dict exists $visited $name]} {
       lappend chain_faults "$name on chains [dict get $visited $name] and $chain"
       break
     }
     dict set visited $name $chain
-    set clock [clock_root [$flop findITerm CLK]]
+    set clock [clock_root [$sink findITerm CLK]]
     if {$clock ne $wanted_clock} {
       lappend chain_faults "$name on chain $chain is clocked by '$clock'"
     }
     incr length
-    set net [[$flop findITerm QN] getNet]
+    set source [list flop $name]
   }
   if {!$ended && [llength $chain_faults] == 0} {
     lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
@@ -334,8 +386,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 check "scan chain count" [expr {$chain_count == $expected_chains}] "$chain_count chains, $expected_chains wanted"
 check "scan chain paths" [expr {[llength $chain_faults] == 0}] \
   [expr {[llength $chain_faults] ? "[llength $chain_faults] faults, first [lindex $chain_faults 0]" : "every chain runs from scan_in to scan_out on its own clock"}]
-check "scan flops covered" [expr {[dict size $visited] == $scan_flops}] \
-  "[dict size $visited] of $scan_flops scan flops on a chain"
+
+# name the flops that no chain reaches, those where a chain leaves first
+set breaks {}
+set tails {}
+foreach inst $scan_flops {
+  set name [$inst getName]
+  if {[dict exists $visited $name]} {
+    continue
+  }
+  set source [dict get $sources $name]
+  lassign $source kind driver
+  if {$kind ne "flop" || [dict exists $visited $driver]} {
+    lappend breaks "$name fed from $source"
+  } else {
+    lappend tails "$name fed from $source"
+  }
+}
+set missing [concat $breaks $tails]
+check "scan flops covered" [expr {[llength $missing] == 0}] \
+  "[dict size $visited] of [llength $scan_flops] scan flops on a chain[expr {[llength $missing] ? ", first missing [lindex $missing 0]" : ""}]"
+foreach line [lrange $missing 0 9] {
+  puts "      missing $line"
+}
 set spread [expr {[llength $core_lengths] ? [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] : -1}]
 check "scan chain balance" [expr {$spread >= 0 && $spread <= 1}] "$scan_core_clock chains differ by $spread flops"
 

@@ -81,10 +81,13 @@ foreach pair [concat $data_pairs $syndrome_pairs] {
 }
 
 # cut rows and insert taps
-# Rows shorter than the minimum, such as those in the pin channels, are removed
-# because they would get no tap.
+# Rows shorter than the minimum are removed because they would get no tap. The
+# bound is raised to the pin channel's width, so that no row is left inside a
+# channel: its followpins could reach no strap there, since the channels are
+# kept free of them.
+set row_bound [expr {max($row_min_width, $data_channel)}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_bound
 
 # place pins
 place_design_pins $band_bottom

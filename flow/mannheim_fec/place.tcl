@@ -19,6 +19,14 @@ global_placement {*}$timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# repair setup on the port paths
+# The input ports leave 35% (deinterleaver link) and 50% (rst_n) of the period
+# to logic that lies up to 370 um from its pin, and the placer's own buffering
+# of those nets takes about three times the delay of a well-buffered wire.
+if {$timing_driven ne ""} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+
 # legalize
 detailed_placement
 check_placement -verbose
@@ -28,10 +36,12 @@ global_connect
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
 
-# report timing
+# report timing on the legal placement
 if {$timing_driven ne ""} {
+  estimate_parasitics -placement
   report_worst_slack -max
   report_tns
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > [report_path placed_setup.rpt]
 }
 
 # write placed layout and netlist

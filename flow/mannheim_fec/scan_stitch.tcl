@@ -47,9 +47,12 @@ for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
 lappend chains $register_flops
 
 # place scan pins level with their chains
+# The pin placer keeps the corner avoidance free at both ends of an edge, so a
+# window is held below it. The aclk chain lies along the north edge and would
+# otherwise ask for a window in the corner, where no slot exists.
 set data_macros [design_macros $data_macro $data_macro_count]
 set band_bottom [expr {[microns [[[lindex $data_macros 0] getBBox] yMax]] + $macro_halo}]
-set core_top [microns [[$block getCoreArea] yMax]]
+set edge_top [expr {[microns [[$block getDieArea] yMax]] - $pin_corner_avoidance}]
 set pin_regions {}
 set chain 0
 foreach members $chains {
@@ -57,7 +60,7 @@ foreach members $chains {
   foreach member $members {
     set sum [expr {$sum + [lindex $member 2]}]
   }
-  set level [expr {min(max($sum / max(1, [llength $members]), $band_bottom + 1.0), $core_top - 1.0)}]
+  set level [expr {min(max($sum / max(1, [llength $members]), $band_bottom + 1.0), $edge_top - 1.0)}]
   set span [format "%.3f-%.3f" [expr {$level - 1.0}] [expr {$level + 1.0}]]
   dict set pin_regions "scan_in\[$chain\]" "left:$span"
   dict set pin_regions "scan_out\[$chain\]" "right:$span"

@@ -51,12 +51,15 @@ set rc_file $platform_dir/setRC.tcl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # floorplan
-# The outline is set for 48% utilization of about 10,000 um2 of cells and
-# 22,003 um2 of macros (14 x 16.72 x 84 plus 10 x 8.36 x 28), so the die
-# holds (10,000 + 22,003) / 0.48 = 66,673 um2. At 3:2 that is
-# sqrt(1.5 x 66,673) = 316 um wide and 66,673 / 316 = 211 um high.
-set die_width 316.0
-set die_height 211.0
+# The outline is set for 48% utilization of the placed design over the core.
+# After placement the cells, repair buffers and taps took 20,181 um2 (142,921
+# cells and 5,767 taps), and the macros take 22,003.5 um2 (14 x 16.72 x 84
+# plus 10 x 8.36 x 28), 42,185 um2 in all, so the core needs 87,885 um2. With
+# the 2.16 um margin on each side, a 3:2 die of 368.4 x 245.6 um has a core of
+# 364.08 x 241.28 = 87,845 um2. The outline is set again from the placed area
+# at RTL freeze.
+set die_width 368.4
+set die_height 245.6
 set core_margin 2.16
 set site asap7sc7p5t
 set utilization_target 48.0
