@@ -546,21 +546,28 @@ planned size is corrected, never padded or cut.
      - 24
      - 22,003.5
 
-At an average of 0.2 um2 a cell (an estimate), the planned 50,000 cells take 10,000 um2. At 48%
-utilization the die then needs (10,000 + 22,003.5) / 0.48 = 66,674 um2, and a 3:2 rectangle of that area is
-sqrt(1.5 x 66,674) = 316 um wide and 211 um high. The outline is fixed at RTL freeze from the synthesized
-area by the same rule.
+The first synthesis (runs ``synth-1`` and ``synth-2`` in runs/) replaced these estimates. A decoder takes
+about 10,560 cells and the rest about 87,500, so even with ``DECODERS`` at 3, the lowest value accepted, the
+block has 117,148 synthesized cells, 2.4 times the plan. ``DECODERS`` is therefore 3 and the planned size is
+corrected to about 120,000 cells.
+
+The outline follows from the placed area, since scan, taps and repair add to the synthesized cells. In run
+``place-1`` the cells, with 5,767 tap cells among them, took 20,181 um2, and with the 22,003.5 um2 of
+macros that makes 42,185 um2. At 48% utilization the core needs 42,185 / 0.48 = 87,885 um2, and a 3:2 rectangle of that
+area is sqrt(1.5 x 87,885) = 363.1 um wide and 242.1 um high. With the 2.16 um core margin on every side
+and the site grid, the die is 368.4 um wide and 245.6 um high. The outline is fixed at RTL freeze by the
+same rule.
 
 Pin channels
 ~~~~~~~~~~~~
 
 A data macro has 267 signal pins (clock, enable, write enable, 8 address, 128 write data, 128 read data),
-all on its left edge on M4. Inside a core margin of 2.16 um the core is 311.7 um wide. The seven pairs of
-macros take 14 x 16.72 = 234.1 um of it, which leaves 311.7 / 7 - 2 x 16.72 = 11.07 um for each common
-channel once it is snapped to the site grid. A channel of that width has 307 vertical tracks on M3 (36 nm
-pitch), 230 on M5 (48 nm) and 172 on M7 (64 nm), 709 in all, and the two macros of a pair bring 534 nets,
-75% of them. The channels therefore carry no power straps, and the pin escapes climb over the macros, where
-M5 and M7 offer another 609 tracks per macro less the share of the M5 straps.
+all on its left edge on M4. Inside the core margin the core is 364.1 um wide. The seven pairs of macros take
+14 x 16.72 = 234.1 um of it, which leaves 364.1 / 7 - 2 x 16.72 = 18.52 um for each common channel once it is
+snapped to the site grid. A channel of that width has 514 vertical tracks on M3 (36 nm pitch), 385 on M5
+(48 nm) and 289 on M7 (64 nm), 1,188 in all, and the two macros of a pair bring 534 nets, 45% of them. The
+channels carry no power straps and no standard-cell rows, and the pin escapes climb over the macros on M5
+and M7.
 
 A syndrome macro has 208 signal pins, of which the 64 write mask pins are tied high in the wrapper. A pair
 brings 2 x 144 = 288 switching nets into its 8 um channel of 513 vertical tracks, 56% of them.

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each run that decided something, in order. Timing is func at the slow corner (SS, 0.63 V, 100 C, 5% OCV,
+30 ps setup uncertainty) and hold at the fast corner. Area is standard cells with taps, without the
+22,003.5 um2 of macros, except at synthesis where the tool reports both together. A dash means the stage
+does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - 11b0031, ``DECODERS`` 4
+     - synthesis
+     - +1 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 39,596 with macros
+     - first_synthesis.rst
+   * - synth-2
+     - 11b0031
+     - synthesis
+     - +6 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 37,772 with macros
+     - first_synthesis.rst
+   * - place-0
+     - working RTL after 11b0031, 117,120 cells
+     - placement, trial global route
+     - -2.9
+     - -17
+     - \-
+     - 2 edges, 2 tracks
+     - \-
+     - 20,181
+     - placement.rst
+   * - place-1
+     - the same netlist, flow of 5a5a0dc
+     - placement
+     - -30.0
+     - -305.9
+     - \-
+     - \-
+     - \-
+     - 20,305
+     - placement.rst
