@@ -23,6 +23,7 @@ module fec_bank_arbiter
   output logic         strip_read_grant,
   output logic [1:0][127:0] strip_read_data,
   output logic         strip_flips_waiting,
+  output logic         strip_read_wait,
   input  logic         strip_busy,
   input  logic         strip_index,
   input  logic [8:0]   strip_row,
@@ -276,6 +277,16 @@ module fec_bank_arbiter
   end
 
   assign next_valid = (queue_valid & ~pick) | place;
+
+  // A blocked strip read stops asking for the banks from the next cycle on, so that the flip it
+  // waits for can be written. The word's position holds while the read waits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strip_read_wait <= 1'b0;
+    end else begin
+      strip_read_wait <= strip_blocked;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

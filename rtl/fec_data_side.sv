@@ -38,7 +38,7 @@ module fec_data_side
   output logic         col_dep_valid,
   input  logic         col_dep_ready,
   output logic [7:0]   col_dep_column,
-  output logic [59:0]  col_dep_syndrome,
+  output logic [119:0] col_dep_syndrome,
 
   // correction flips and release gate
   input  logic         flip_valid,
@@ -78,6 +78,7 @@ module fec_data_side
   logic         strip_read_grant;
   logic [1:0][127:0] strip_read_data;
   logic         strip_flips_waiting;
+  logic         strip_read_wait;
   logic         strip_busy;
   logic         strip_index;
   logic [8:0]   strip_row;
@@ -137,6 +138,7 @@ module fec_data_side
     .read_grant       (strip_read_grant),
     .read_data        (strip_read_data),
     .flips_waiting    (strip_flips_waiting),
+    .read_wait        (strip_read_wait),
     .strip_busy       (strip_busy),
     .strip_index      (strip_index),
     .strip_row        (strip_row),
@@ -184,6 +186,7 @@ module fec_data_side
     .strip_read_grant     (strip_read_grant),
     .strip_read_data      (strip_read_data),
     .strip_flips_waiting  (strip_flips_waiting),
+    .strip_read_wait      (strip_read_wait),
     .strip_busy           (strip_busy),
     .strip_index          (strip_index),
     .strip_row            (strip_row),

@@ -24,6 +24,7 @@ module fec_strip_reader
   input  logic         read_grant,
   input  logic [1:0][127:0] read_data,
   input  logic         flips_waiting,
+  input  logic         read_wait,
 
   // read position for the correction unit
   output logic         strip_busy,
@@ -34,7 +35,7 @@ module fec_strip_reader
   output logic         col_dep_valid,
   input  logic         col_dep_ready,
   output logic [7:0]   col_dep_column,
-  output logic [59:0]  col_dep_syndrome
+  output logic [119:0] col_dep_syndrome
 );
 
   typedef enum logic [2:0] {
@@ -72,15 +73,16 @@ module fec_strip_reader
   assign pairs = 8'(block_width(mode) >> 1);
   assign two_strips = mode != MODE_M128;
   assign last_pair = pair == pairs - 8'd1;
-  assign last_deposit = (strip_index && mode == MODE_M192) ? deposit_count == 7'd31 : deposit_count == 7'd63;
+  assign last_deposit = (strip_index && mode == MODE_M192) ? deposit_count == 7'd15 : deposit_count == 7'd31;
   assign shift = (state == FLUSH) || (state == DEPOSIT && (!deposit_valid_q || col_dep_ready));
 
   // Leave a cycle of the buffer's banks to correction while a flip for them waits, at most one in
   // four, so that neither the strip read nor correction can starve the other. The yield is
-  // registered, a cycle after the flip is seen.
+  // registered, a cycle after the flip is seen. A read that waits for a flip of its word leaves
+  // the banks free as well, which counts as a yield.
   logic [1:0] streak_next;
 
-  assign streak_next = yield ? 2'd0 : (streak == 2'd3) ? 2'd3 : streak + 2'd1;
+  assign streak_next = (yield || read_wait) ? 2'd0 : (streak == 2'd3) ? 2'd3 : streak + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,7 +94,7 @@ module fec_strip_reader
     end
   end
 
-  assign read_valid = (state == READ) && !yield;
+  assign read_valid = (state == READ) && !yield && !read_wait;
   assign read_address[0] = strip_index ? {pair[6:0], 1'b1} : {pair[6:0], 1'b0};
   assign read_address[1] = strip_index ? {pair[6:0], 1'b0} : {pair[6:0], 1'b1};
   assign strip_row = {pair, 1'b0};
@@ -118,7 +120,7 @@ module fec_strip_reader
       case (state)
         FLUSH: begin
           deposit_count <= deposit_count + 7'd1;
-          if (deposit_count == 7'd63) begin
+          if (deposit_count == 7'd31) begin
             deposit_count <= '0;
             state <= IDLE;
           end
@@ -215,13 +217,13 @@ module fec_strip_reader
 
   always_ff @(posedge gated_clk) begin
     if (shift) begin
-      accumulator <= {60'd0, accumulator[127:2]};
+      accumulator <= {120'd0, accumulator[127:4]};
     end else begin
       accumulator <= updated;
     end
   end
 
-  // scale to degree 2m-1-k and deposit two columns
+  // scale to degree 2m-1-k and deposit four columns
   function automatic logic [29:0] finished(input logic [29:0] value, input logic [1:0] select);
     case (select)
       MODE_M192: finished = apply_syndrome_matrix(FINAL_192, value);
@@ -242,8 +244,10 @@ module fec_strip_reader
 
   always_ff @(posedge clk) begin
     if (state == DEPOSIT && shift) begin
-      col_dep_column <= {strip_index, deposit_count[5:0], 1'b0};
-      col_dep_syndrome <= {finished(accumulator[1], mode), finished(accumulator[0], mode)};
+      col_dep_column <= {strip_index, deposit_count[4:0], 2'b00};
+      for (int column = 0; column < 4; column++) begin
+        col_dep_syndrome[30 * column +: 30] <= finished(accumulator[column], mode);
+      end
     end
   end
 

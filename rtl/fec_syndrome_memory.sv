@@ -23,11 +23,11 @@ module fec_syndrome_memory
   input  logic [SYNDROME_W-1:0]                           row_dep_syndrome,
   input  logic                                            row_dep_previous,
 
-  // column deposit of pair cur, two columns
+  // column deposit of pair cur, four columns in two words
   input  logic                                            col_dep_valid,
   output logic                                            col_dep_ready,
   input  logic [ROW_W-1:0]                                col_dep_column,
-  input  logic [2*SYNDROME_W-1:0]                         col_dep_syndrome,
+  input  logic [4*SYNDROME_W-1:0]                         col_dep_syndrome,
 
   // own syndrome of a corrected codeword
   input  logic                                            own_valid,
@@ -61,10 +61,10 @@ module fec_syndrome_memory
   output logic [SYNDROME_MACROS-1:0][63:0]                bank_write_data
 );
 
-  localparam int PORTS = 4;
+  localparam int PORTS = 5;
   localparam int CLEAR_STEPS = 13;
 
-  // request ports: column deposit, row deposit, own, crossing
+  // request ports: column deposit (two words), row deposit, own, crossing
   logic [PORTS-1:0]                                in_valid;
   logic [PORTS-1:0]                                in_ready;
   logic [PORTS-1:0][9:0]                           in_word;
@@ -117,38 +117,54 @@ module fec_syndrome_memory
   // port until the clear has written its word.
   assign clear_done = pair_cleared || clearing_pair;
 
-  assign in_valid[0] = col_dep_valid && pair_cleared;
-  assign in_word[0] = {cur_slot, col_dep_column[7:1]};
-  assign in_xor[0] = col_dep_syndrome;
-  assign in_set[0] = {2'b10, 2'b10};
-  assign in_seq[0] = cur_seq;
-  assign in_mark[0] = 1'b0;
-  assign col_dep_ready = in_ready[0] && pair_cleared;
+  // both words of a column deposit enter together and find their lanes apart
+  logic column_enter;
+
+  assign column_enter = col_dep_valid && pair_cleared && in_ready[0] && in_ready[1];
+  assign col_dep_ready = pair_cleared && in_ready[0] && in_ready[1];
+
+  for (genvar half = 0; half < 2; half++) begin : g_column
+    assign in_valid[half] = column_enter;
+    assign in_word[half] = {cur_slot, col_dep_column[7:2], 1'(half)};
+    assign in_xor[half] = col_dep_syndrome[2 * SYNDROME_W * half +: 2 * SYNDROME_W];
+    assign in_set[half] = {2'b10, 2'b10};
+    assign in_seq[half] = cur_seq;
+    assign in_mark[half] = 1'b0;
+  end
 
   // a row of the previous block may still arrive early in the next period
-  assign in_valid[1] = row_dep_valid && (clear_done || row_dep_previous);
-  assign in_word[1] = {row_dep_previous ? ((cur_slot == 3'd0) ? 3'd4 : cur_slot - 1'b1) : cur_slot, row_dep_row[7:1]};
-  assign in_xor[1] = place(row_dep_row[0], row_dep_syndrome);
-  assign in_set[1] = row_dep_row[0] ? {2'b01, 2'b00} : {2'b00, 2'b01};
-  assign in_seq[1] = row_dep_previous ? cur_seq - 1'b1 : cur_seq;
-  assign in_mark[1] = !row_dep_previous;
-  assign row_dep_ready = in_ready[1] && (clear_done || row_dep_previous);
+  assign in_valid[2] = row_dep_valid && (clear_done || row_dep_previous);
+  assign in_word[2] = {row_dep_previous ? ((cur_slot == 3'd0) ? 3'd4 : cur_slot - 1'b1) : cur_slot, row_dep_row[7:1]};
+  assign in_xor[2] = place(row_dep_row[0], row_dep_syndrome);
+  assign in_set[2] = row_dep_row[0] ? {2'b01, 2'b00} : {2'b00, 2'b01};
+  assign in_seq[2] = row_dep_previous ? cur_seq - 1'b1 : cur_seq;
+  assign in_mark[2] = !row_dep_previous;
+  assign row_dep_ready = in_ready[2] && (clear_done || row_dep_previous);
 
-  assign in_valid[2] = own_valid;
-  assign in_word[2] = {own_slot, own_row[7:1]};
-  assign in_xor[2] = place(own_row[0], own_syndrome);
-  assign in_set[2] = '0;
-  assign in_seq[2] = own_seq;
-  assign in_mark[2] = own_visit;
-  assign own_ready = in_ready[2];
+  // A crossing update of the incoming pair comes from a flip in the strip buffer on a row that the
+  // strip reader read during the clear. Own and crossing updates of that pair wait for the whole
+  // clear, which would otherwise zero them.
+  logic own_allowed;
+  logic cross_allowed;
 
-  assign in_valid[3] = cross_valid;
-  assign in_word[3] = {cross_slot, cross_row[7:1]};
-  assign in_xor[3] = place(cross_row[0], cross_syndrome);
+  assign own_allowed = (own_seq != cur_seq) || pair_cleared;
+  assign cross_allowed = (cross_seq != cur_seq) || pair_cleared;
+
+  assign in_valid[3] = own_valid && own_allowed;
+  assign in_word[3] = {own_slot, own_row[7:1]};
+  assign in_xor[3] = place(own_row[0], own_syndrome);
   assign in_set[3] = '0;
-  assign in_seq[3] = cross_seq;
-  assign in_mark[3] = cross_visit;
-  assign cross_ready = in_ready[3];
+  assign in_seq[3] = own_seq;
+  assign in_mark[3] = own_visit;
+  assign own_ready = in_ready[3] && own_allowed;
+
+  assign in_valid[4] = cross_valid && cross_allowed;
+  assign in_word[4] = {cross_slot, cross_row[7:1]};
+  assign in_xor[4] = place(cross_row[0], cross_syndrome);
+  assign in_set[4] = '0;
+  assign in_seq[4] = cross_seq;
+  assign in_mark[4] = cross_visit;
+  assign cross_ready = in_ready[4] && cross_allowed;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     fec_syndrome_port u_port (
@@ -272,12 +288,14 @@ module fec_syndrome_memory
   end
 
   // A row of the incoming pair may update only a word that its lane has
-  // cleared; the lane clears its words in address order.
+  // cleared; the lane clears its words in address order. Even words of a
+  // column deposit live in even lanes and odd words in odd ones, so each
+  // lane sees one column port and keeps four requesters.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < SYNDROME_MACROS; k++) begin
-        eligible[p][k] = port_valid[p] && port_lane[p][k] && !clearing_all;
-        if (p == 1 && port_mark[p] && clearing_pair && port_address[p] >= clear_address[k]) begin
+        eligible[p][k] = port_valid[p] && port_lane[p][k] && !clearing_all && !(p < 2 && k % 2 != p);
+        if (p == 2 && port_mark[p] && clearing_pair && port_address[p] >= clear_address[k]) begin
           eligible[p][k] = 1'b0;
         end
       end
@@ -317,12 +335,12 @@ module fec_syndrome_memory
     if (!rst_n) begin
       update_waiting <= 1'b0;
     end else begin
-      update_waiting <= (port_valid[1:0] & ~port_ready[1:0]) != '0;
+      update_waiting <= (port_valid[2:0] & ~port_ready[2:0]) != '0;
     end
   end
 
   // own and crossing updates of each visit not yet in their lanes
-  assign update_busy = port_marked[2] | port_marked[3];
+  assign update_busy = port_marked[3] | port_marked[4];
 
   always_comb begin
     for (int k = 0; k < SYNDROME_MACROS; k++) begin
@@ -342,6 +360,19 @@ module fec_syndrome_memory
       end
     end
   end
+
+  // no update reaches a word of the incoming pair before its clear
+  logic [SYNDROME_MACROS-1:0] update_before_clear;
+
+  always_comb begin
+    for (int k = 0; k < SYNDROME_MACROS; k++) begin
+      update_before_clear[k] = lane_update_valid[k] && lane_update_ready[k]
+                            && lane_update_seq[k] == cur_seq
+                            && (period_start || (clearing_pair && lane_update_address[k] >= clear_address[k]));
+    end
+  end
+
+  cleared_before_update : assert property (@(posedge clk) disable iff (!rst_n) update_before_clear == '0);
 
   for (genvar k = 0; k < SYNDROME_MACROS; k++) begin : g_lane
     fec_syndrome_lane u_lane (

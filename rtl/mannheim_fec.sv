@@ -77,7 +77,7 @@ module mannheim_fec
   logic                                            col_dep_valid;
   logic                                            col_dep_ready;
   logic [ROW_W-1:0]                                col_dep_column;
-  logic [2*SYNDROME_W-1:0]                         col_dep_syndrome;
+  logic [4*SYNDROME_W-1:0]                         col_dep_syndrome;
 
   // flips
   logic                                            flip_valid;

@@ -40,7 +40,7 @@ module fec_data_side_tb;
   logic         col_dep_valid;
   logic         col_dep_ready;
   logic [7:0]   col_dep_column;
-  logic [59:0]  col_dep_syndrome;
+  logic [119:0] col_dep_syndrome;
   logic         flip_valid;
   logic         flip_ready;
   logic [2:0]   flip_buffer;
@@ -508,12 +508,12 @@ module fec_data_side_tb;
   int waiting_streak;
   bit waiting_before;
 
-  // a yield answers a flip seen waiting in the cycle before
+  // a yield answers a flip seen waiting in the cycle before, or the read waits for a flip of its word
   always @(posedge clk) begin
     if (active && rst_n && u_dut.u_strip_reader.state == u_dut.u_strip_reader.READ) begin
       if (!u_dut.u_strip_reader.read_valid) begin
         strip_yields++;
-        if (!waiting_before) begin
+        if (!waiting_before && !u_dut.u_strip_reader.read_wait) begin
           bad_needless_yield++;
         end
       end
@@ -581,7 +581,7 @@ module fec_data_side_tb;
           end
           period_min = (length < period_min) ? length : period_min;
           period_max = (length > period_max) ? length : period_max;
-          if (period >= 1 && columns_seen != m / 2) begin
+          if (period >= 1 && columns_seen != m / 4) begin
             bad_deposit_count++;
             $display("  period %0d: %0d column deposits", period, columns_seen);
           end
@@ -727,8 +727,12 @@ module fec_data_side_tb;
         if (!clear_seen || period < 1) begin
           bad_clear_order++;
         end else begin
-          if (col_dep_syndrome[29:0] != column_part(generation, col_dep_column)
-              || col_dep_syndrome[59:30] != column_part(generation, col_dep_column + 1)) begin
+          bit mismatch;
+          mismatch = 1'b0;
+          for (int column = 0; column < 4; column++) begin
+            mismatch |= col_dep_syndrome[30 * column +: 30] != column_part(generation, col_dep_column + column);
+          end
+          if (mismatch || col_dep_column % 4 != 0) begin
             bad_column_syndrome++;
             if (bad_column_syndrome <= 4) begin
               $display("  period %0d column %0d: got %h", period, col_dep_column, col_dep_syndrome);
@@ -755,7 +759,7 @@ module fec_data_side_tb;
           expected_read = 1'b1;
         end else if (!clear_seen) begin
           expected_read = 1'b0;
-        end else if (columns_seen == m / 2) begin
+        end else if (columns_seen == m / 4) begin
           expected_read = 1'b1;
         end else begin
           known = 1'b0;

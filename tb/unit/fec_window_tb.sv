@@ -74,7 +74,7 @@ module fec_window_tb;
   logic                                            unit_col_valid = 1'b0;
   logic                                            unit_col_ready;
   logic [7:0]                                      unit_col_column = '0;
-  logic [59:0]                                     unit_col_syndrome = '0;
+  logic [119:0]                                    unit_col_syndrome = '0;
   logic                                            unit_own_valid = 1'b0;
   logic                                            unit_own_ready;
   logic [SEQ_W-1:0]                                unit_own_seq = '0;
@@ -378,7 +378,7 @@ module fec_window_tb;
           unit_idle(gap - 1);
           unit_col_valid = 1'b1;
           unit_col_column = 8'd40;
-          unit_col_syndrome = {30'h3000001, 30'h0000fff};
+          unit_col_syndrome = {30'h0055000, 30'h1000020, 30'h3000001, 30'h0000fff};
           do @(posedge clk); while (!unit_col_ready);
           @(negedge clk);
           unit_col_valid = 1'b0;
@@ -437,8 +437,8 @@ module fec_window_tb;
       end
       if (!unit_col_valid && $urandom_range(0, 3) == 0) begin
         unit_col_valid = 1'b1;
-        unit_col_column = 8'($urandom_range(0, 7) * 16 + 2 * $urandom_range(0, 1));
-        unit_col_syndrome = {$urandom, $urandom};
+        unit_col_column = 8'($urandom_range(0, 7) * 16 + 4 * $urandom_range(0, 1));
+        unit_col_syndrome = {$urandom, $urandom, $urandom, $urandom};
       end
       if (!unit_own_valid && $urandom_range(0, 1) == 0) begin
         unit_own_valid = 1'b1;
@@ -478,6 +478,7 @@ module fec_window_tb;
     $display("[%0d] memory: slot clear at the slide", cycle);
     begin
       int accepted_early;
+      int crossing_early;
       int clear_length;
       unit_send(1'b0, unit_cur_seq - 4'd4, 8'd2, 30'h3ffffff);
       unit_idle(4);
@@ -488,16 +489,24 @@ module fec_window_tb;
       unit_period_start = 1'b1;
       unit_cur_seq = unit_cur_seq + 1'b1;
       unit_cur_slot = (unit_cur_slot == 3'd4) ? 3'd0 : unit_cur_slot + 1'b1;
+      // a crossing update of the incoming pair from the first cycle on, to row 249 (word 124)
+      unit_cross_valid = 1'b1;
+      unit_cross_seq = unit_cur_seq;
+      unit_cross_row = 8'd249;
+      unit_cross_syndrome = 30'h1234567;
       accepted_early = 0;
+      crossing_early = 0;
       clear_length = 0;
       @(posedge clk);
       check(!unit_row_ready, "deposits wait in the cycle of the slide");
+      if (unit_cross_ready) crossing_early++;
       @(negedge clk);
       unit_period_start = 1'b0;
       clear_length = 1;
       while (!unit_clear_done) begin
         clear_length++;
         @(posedge clk);
+        if (unit_cross_valid && unit_cross_ready) crossing_early++;
         if (unit_row_valid && unit_row_ready) begin
           accepted_early++;
           @(negedge clk);
@@ -508,6 +517,10 @@ module fec_window_tb;
       end
       check(accepted_early == 1 && clear_length >= 13,
             $sformatf("row deposit taken during the slot clear (%0d cycles)", clear_length));
+      check(crossing_early == 0, "crossing update of the incoming pair waits for the clear");
+      do @(posedge clk); while (!unit_cross_ready);
+      @(negedge clk);
+      unit_cross_valid = 1'b0;
       unit_idle(6);
       begin
         int nonzero;
@@ -519,11 +532,13 @@ module fec_window_tb;
           value = unit_peek(w % 10, w / 10);
           if (w == 128 * slot + 125) begin
             if (value !== {2'b01, 30'h0000777, 32'd0}) nonzero++;
+          end else if (w == 128 * slot + 124) begin
+            if (value !== {2'b00, 30'h1234567, 32'd0}) nonzero++;
           end else if (value !== '0) begin
             nonzero++;
           end
         end
-        check(nonzero == 0, "cleared slot holds only the new deposit");
+        check(nonzero == 0, "cleared slot holds only the new deposit and the crossing update");
       end
       check(unit_mismatches() == 0, "other slots keep their words through the clear");
     end
@@ -584,7 +599,7 @@ module fec_window_tb;
   logic                                            col_dep_valid = 1'b0;
   logic                                            col_dep_ready;
   logic [7:0]                                      col_dep_column = '0;
-  logic [59:0]                                     col_dep_syndrome = '0;
+  logic [119:0]                                    col_dep_syndrome = '0;
   logic                                            own_valid;
   logic                                            own_ready;
   logic [SEQ_W-1:0]                                own_seq;
@@ -1055,10 +1070,10 @@ module fec_window_tb;
     logic [29:0] syndromes [256];
     for (int c = 0; c < width; c++) syndromes[c] = column_syndrome(block, c);
     strip_read_table[block % 7] = 1'b1;
-    for (int c = 0; c < width; c += 2) begin
+    for (int c = 0; c < width; c += 4) begin
       col_dep_valid = 1'b1;
       col_dep_column = 8'(c);
-      col_dep_syndrome = {syndromes[c + 1], syndromes[c]};
+      col_dep_syndrome = {syndromes[c + 3], syndromes[c + 2], syndromes[c + 1], syndromes[c]};
       do @(posedge clk); while (!col_dep_ready);
       @(negedge clk);
     end
