@@ -7,7 +7,6 @@ module fec_bank_arbiter
   input  logic         rst_n,
 
   // window numbering
-  input  logic         period_start,
   input  logic [2:0]   cur_buffer,
 
   // ingest writes for the next cycle, one per bank of the buffer
@@ -457,8 +456,9 @@ module fec_bank_arbiter
     end
   end
 
-  // Has the strip reader already read the flipped word. A strip read of the word in the accept
-  // cycle waits for the flip, so the registered position is enough.
+  // Has the strip reader already read the flipped word. The strip buffer is B[i-1], or B[i-2] while
+  // that strip runs late. Older blocks are read, newer ones not yet. A strip read of the word in
+  // the accept cycle waits for the flip, so the registered position is enough.
   logic [2:0] previous_buffer;
   logic       position_read;
 
@@ -468,14 +468,18 @@ module fec_bank_arbiter
   always_comb begin
     if (flip_buffer == cur_buffer) begin
       flip_strip_read = 1'b0;
-    end else if (flip_buffer == previous_buffer && period_start) begin
+    end else if (flip_buffer == strip_read_buffer) begin
+      flip_strip_read = !strip_busy || position_read;
+    end else if (flip_buffer == previous_buffer) begin
       flip_strip_read = 1'b0;
-    end else if (flip_buffer == previous_buffer && strip_busy) begin
-      flip_strip_read = position_read;
     end else begin
       flip_strip_read = 1'b1;
     end
   end
+
+  // the strip buffer is never the ingest or the release buffer
+  strip_buffer_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    strip_busy |-> (strip_read_buffer != cur_buffer && strip_read_buffer != release_buffer));
 
   // Flips of each buffer not yet written back. The register holds the flips of the cycle before
   // and the one accepted in it; the window side still counts a flip in its accept cycle.

@@ -27,6 +27,7 @@ module fec_data_side
   output logic [2:0]   cur_slot,
   output logic [3:0]   cur_index,
   output logic         running,
+  output logic         aligned,
   input  logic         clear_done,
 
   // syndrome deposits
@@ -36,6 +37,7 @@ module fec_data_side
   output logic [29:0]  row_dep_syndrome,
   output logic         row_dep_previous,
   output logic         col_dep_valid,
+  output logic         col_dep_previous,
   input  logic         col_dep_ready,
   output logic [7:0]   col_dep_column,
   output logic [119:0] col_dep_syndrome,
@@ -103,6 +105,7 @@ module fec_data_side
     .cur_slot         (cur_slot),
     .cur_index        (cur_index),
     .running          (running),
+    .aligned          (aligned),
     .clear_done       (clear_done),
     .row_dep_valid    (row_dep_valid),
     .row_dep_ready    (row_dep_ready),
@@ -128,7 +131,7 @@ module fec_data_side
     .scan_en          (scan_en),
     .period_start     (period_start),
     .cur_index        (cur_index),
-    .cur_buffer       (cur_buffer),
+    .cur_seq          (cur_seq),
     .cleared          (cleared),
     .previous_written (previous_written),
     .strip_done       (strip_done),
@@ -143,6 +146,7 @@ module fec_data_side
     .strip_index      (strip_index),
     .strip_row        (strip_row),
     .col_dep_valid    (col_dep_valid),
+    .col_dep_previous (col_dep_previous),
     .col_dep_ready    (col_dep_ready),
     .col_dep_column   (col_dep_column),
     .col_dep_syndrome (col_dep_syndrome)
@@ -174,7 +178,6 @@ module fec_data_side
   fec_bank_arbiter u_bank_arbiter (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .period_start         (period_start),
     .cur_buffer           (cur_buffer),
     .write_valid          (write_valid),
     .write_buffer         (write_buffer),

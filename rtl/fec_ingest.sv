@@ -20,6 +20,7 @@ module fec_ingest
   output logic [2:0]   cur_slot,
   output logic [3:0]   cur_index,
   output logic         running,
+  output logic         aligned,
   input  logic         clear_done,
 
   // row syndrome deposits
@@ -62,25 +63,39 @@ module fec_ingest
   logic [9:0] word_count;
   logic [9:0] period_count;
   logic       block_complete;
-  logic       accept;
   logic       take;
   logic       last_word;
   logic       minimum_reached;
-  logic       period_end;
+  logic       period_end_q;
   logic       previous_rows_pending;
   logic       queue_room;
 
   assign in_ready = ready_q;
-  assign accept = in_valid & in_ready;
-  assign take = accept & (running | in_sob);
+
+  // Port register. The link goes straight into registers, and the counters and the framing work
+  // from them a cycle later. in_data and in_sob are taken in every cycle, so in_valid and in_ready
+  // drive only the valid bit, the period end and in_ready.
+  logic         port_valid;
+  logic [127:0] port_data;
+  logic         port_sob;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= in_valid & ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= in_data;
+    port_sob <= in_sob;
+  end
+
+  assign take = port_valid & (running | port_sob);
   assign last_word = word_count == block_words - 10'd1;
   assign minimum_reached = period_count == period_cycles - 10'd1;
-  assign period_end = running
-                    && minimum_reached
-                    && release_done
-                    && strip_done
-                    && !previous_rows_pending
-                    && (block_complete || (accept && last_word));
+  assign aligned = running | (port_valid & port_sob);
 
   // wait for the syndrome memory clear after reset
   always_ff @(posedge clk) begin
@@ -106,6 +121,40 @@ module fec_ingest
     end
   end
 
+  // next state of the counters
+  logic       running_next;
+  logic [9:0] word_count_next;
+  logic [9:0] period_count_next;
+  logic       block_complete_next;
+
+  always_comb begin
+    running_next = running;
+    word_count_next = word_count;
+    period_count_next = period_count;
+    block_complete_next = block_complete;
+    if (!running) begin
+      if (take) begin
+        running_next = 1'b1;
+        word_count_next = 10'd1;
+        period_count_next = 10'd1;
+      end
+    end else if (period_end_q) begin
+      word_count_next = '0;
+      period_count_next = '0;
+      block_complete_next = 1'b0;
+    end else begin
+      if (!minimum_reached) begin
+        period_count_next = period_count + 10'd1;
+      end
+      if (take) begin
+        word_count_next = word_count + 10'd1;
+        if (last_word) begin
+          block_complete_next = 1'b1;
+        end
+      end
+    end
+  end
+
   // period and block counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,36 +168,50 @@ module fec_ingest
       cur_slot <= '0;
       cur_index <= '0;
     end else begin
-      period_start <= 1'b0;
-      if (!running) begin
-        if (take) begin
-          running <= 1'b1;
-          period_start <= 1'b1;
-          word_count <= 10'd1;
-          period_count <= 10'd1;
-        end
-      end else if (period_end) begin
-        period_start <= 1'b1;
-        word_count <= '0;
-        period_count <= '0;
-        block_complete <= 1'b0;
+      running <= running_next;
+      word_count <= word_count_next;
+      period_count <= period_count_next;
+      block_complete <= block_complete_next;
+      period_start <= (!running && take) || (running && period_end_q);
+      if (running && period_end_q) begin
         cur_seq <= cur_seq + 4'd1;
         cur_buffer <= (cur_buffer == 3'd6) ? 3'd0 : cur_buffer + 3'd1;
         cur_slot <= (cur_slot == 3'd4) ? 3'd0 : cur_slot + 3'd1;
         if (cur_index != 4'd15) begin
           cur_index <= cur_index + 4'd1;
         end
-      end else begin
-        if (!minimum_reached) begin
-          period_count <= period_count + 10'd1;
-        end
-        if (take) begin
-          word_count <= word_count + 10'd1;
-          if (last_word) begin
-            block_complete <= 1'b1;
-          end
-        end
       end
+    end
+  end
+
+  // Period end and in_ready at the port. The counters run a cycle behind the link, so their next
+  // state is what the link has taken up to the cycle before. Both outcomes of a word offered now
+  // are prepared from registers, and in_valid only selects between them.
+  logic next_last_word;
+  logic next_minimum;
+  logic closing;
+  logic end_idle;
+  logic end_taken;
+  logic ready_idle;
+  logic ready_taken;
+
+  assign next_last_word = word_count_next == block_words - 10'd1;
+  assign next_minimum = period_count_next == period_cycles - 10'd1;
+  assign closing = running_next
+                && next_minimum
+                && release_done
+                && strip_done
+                && !previous_rows_pending;
+  assign end_idle = closing && block_complete_next;
+  assign end_taken = closing && (block_complete_next || next_last_word);
+  assign ready_idle = (running_next && block_complete_next && !end_idle) ? 1'b0 : queue_room;
+  assign ready_taken = (running_next && (block_complete_next || next_last_word) && !end_taken) ? 1'b0 : queue_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period_end_q <= 1'b0;
+    end else begin
+      period_end_q <= (in_valid & ready_q) ? end_taken : end_idle;
     end
   end
 
@@ -158,23 +221,14 @@ module fec_ingest
       ready_q <= 1'b0;
     end else if (!traffic_enabled) begin
       ready_q <= clear_done && !after_reset;
-    end else if (running && (block_complete || (accept && last_word)) && !period_end) begin
-      ready_q <= 1'b0;
     end else begin
-      ready_q <= queue_room;
+      ready_q <= (in_valid & ready_q) ? ready_taken : ready_idle;
     end
   end
 
-  // alignment and block events
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      align_error <= 1'b0;
-      block_in <= 1'b0;
-    end else begin
-      align_error <= take && running && ((word_count == 10'd0) != in_sob);
-      block_in <= take && running && last_word;
-    end
-  end
+  // alignment and block events, in the cycle after the link transfer as before the port register
+  assign align_error = take && running && ((word_count == 10'd0) != port_sob);
+  assign block_in = take && running && last_word;
 
   // place of the next word in its rows
   logic [1:0] position_phase;
@@ -184,7 +238,7 @@ module fec_ingest
     if (!rst_n) begin
       position_phase <= '0;
       position_row <= '0;
-    end else if (running && period_end) begin
+    end else if (running && period_end_q) begin
       position_phase <= '0;
       position_row <= '0;
     end else if (take) begin
@@ -228,7 +282,7 @@ module fec_ingest
 
   always_ff @(posedge clk) begin
     if (take) begin
-      word_data <= in_data;
+      word_data <= port_data;
       word_phase <= position_phase;
       word_row <= position_row;
       word_tag <= cur_seq[0];
@@ -371,6 +425,9 @@ module fec_ingest
       queue_count <= queue_count + {4'd0, syndrome_valid} - {4'd0, queue_pop};
     end
   end
+
+  queue_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+    !(syndrome_valid && !queue_pop && queue_count == 5'(QUEUE_DEPTH)));
 
   // deposit register
   always_ff @(posedge clk) begin

@@ -12,7 +12,7 @@ module fec_strip_reader
   // period
   input  logic         period_start,
   input  logic [3:0]   cur_index,
-  input  logic [2:0]   cur_buffer,
+  input  logic [3:0]   cur_seq,
   input  logic         cleared,
   input  logic         previous_written,
   output logic         strip_done,
@@ -33,6 +33,7 @@ module fec_strip_reader
 
   // column syndrome deposits
   output logic         col_dep_valid,
+  output logic         col_dep_previous,
   input  logic         col_dep_ready,
   output logic [7:0]   col_dep_column,
   output logic [119:0] col_dep_syndrome
@@ -54,6 +55,10 @@ module fec_strip_reader
   localparam logic [299:0] STEP = syndrome_matrix(2);
 
   state_t     state;
+  logic       strip_tag;
+  logic       pending;
+  logic       deposit_tag;
+  logic       strip_finished;
   logic [7:0] pair;
   logic [6:0] deposit_count;
   logic [1:0] streak;
@@ -100,23 +105,33 @@ module fec_strip_reader
   assign strip_row = {pair, 1'b0};
   assign strip_busy = (state == WAIT) || (state == READ)
                    || ((state == DRAIN || state == DEPOSIT) && !strip_index && two_strips);
-  assign strip_done = (state == IDLE) || (state == DONE && !deposit_valid_q);
+  // The strip of B[i-1] may run on into T(i+1), where its pair is the previous one. A period ends
+  // only when no strip of a pair older than the current one is left, so at most the strip of B[i]
+  // waits behind it.
+  assign strip_finished = (state == IDLE) || (state == DONE && !deposit_valid_q);
+  assign strip_done = strip_finished || strip_tag == cur_seq[0];
+  assign col_dep_previous = deposit_tag != cur_seq[0];
 
-  // strip sequence
+  one_strip_queued : assert property (@(posedge clk) disable iff (!rst_n)
+    !(period_start && cur_index != 4'd0 && pending));
+
+  // strip sequence, one block after the other
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= FLUSH;
       pair <= '0;
       deposit_count <= '0;
       strip_index <= 1'b0;
-      read_buffer <= '0;
-    end else if (period_start && state != FLUSH) begin
-      pair <= '0;
-      deposit_count <= '0;
-      strip_index <= 1'b0;
-      read_buffer <= (cur_buffer == 3'd0) ? 3'd6 : cur_buffer - 3'd1;
-      state <= (cur_index != 4'd0) ? WAIT : DONE;
+      read_buffer <= 3'd6;
+      strip_tag <= 1'b0;
+      pending <= 1'b0;
     end else begin
+      if (strip_finished && pending) begin
+        pending <= 1'b0;
+      end
+      if (period_start && cur_index != 4'd0) begin
+        pending <= 1'b1;
+      end
       case (state)
         FLUSH: begin
           deposit_count <= deposit_count + 7'd1;
@@ -125,8 +140,19 @@ module fec_strip_reader
             state <= IDLE;
           end
         end
+        IDLE, DONE: begin
+          if (strip_finished && pending) begin
+            pair <= '0;
+            deposit_count <= '0;
+            strip_index <= 1'b0;
+            read_buffer <= (read_buffer == 3'd6) ? 3'd0 : read_buffer + 3'd1;
+            strip_tag <= !strip_tag;
+            state <= WAIT;
+          end
+        end
+        // a strip of the previous pair found its slot cleared in the period before
         WAIT: begin
-          if (cleared && previous_written) begin
+          if (strip_tag != cur_seq[0] || (cleared && previous_written)) begin
             state <= READ;
           end
         end
@@ -244,6 +270,7 @@ module fec_strip_reader
 
   always_ff @(posedge clk) begin
     if (state == DEPOSIT && shift) begin
+      deposit_tag <= strip_tag;
       col_dep_column <= {strip_index, deposit_count[4:0], 2'b00};
       for (int column = 0; column < 4; column++) begin
         col_dep_syndrome[30 * column +: 30] <= finished(accumulator[column], mode);

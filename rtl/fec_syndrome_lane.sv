@@ -133,10 +133,11 @@ module fec_syndrome_lane
   assign bank_write_address = write_address;
   assign bank_write_data = write_data;
 
-  // write-back two cycles after its read
+  // Write-back two cycles after its read. An update issued at an edge that samples the reset is
+  // dropped, and disable iff reads rst_n after the edge at which it rises, so the antecedent checks it.
   update_write_back : assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(issue_update, 2) |-> (bank_write_enable && (bank_write_address == $past(update_address, 2)))
+    ($past(issue_update && rst_n, 2) && $past(rst_n)) |-> (bank_write_enable && (bank_write_address == $past(update_address, 2)))
   );
 
 endmodule

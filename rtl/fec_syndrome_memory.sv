@@ -23,9 +23,10 @@ module fec_syndrome_memory
   input  logic [SYNDROME_W-1:0]                           row_dep_syndrome,
   input  logic                                            row_dep_previous,
 
-  // column deposit of pair cur, four columns in two words
+  // column deposit of pair cur or cur-1, four columns in two words
   input  logic                                            col_dep_valid,
   output logic                                            col_dep_ready,
+  input  logic                                            col_dep_previous,
   input  logic [ROW_W-1:0]                                col_dep_column,
   input  logic [4*SYNDROME_W-1:0]                         col_dep_syndrome,
 
@@ -117,24 +118,29 @@ module fec_syndrome_memory
   // port until the clear has written its word.
   assign clear_done = pair_cleared || clearing_pair;
 
-  // both words of a column deposit enter together and find their lanes apart
-  logic column_enter;
+  // Both words of a column deposit enter together and find their lanes apart. A strip that ran
+  // past the end of its period deposits into the previous pair, whose slot is long cleared.
+  logic       column_enter;
+  logic       column_allowed;
+  logic [2:0] previous_slot;
 
-  assign column_enter = col_dep_valid && pair_cleared && in_ready[0] && in_ready[1];
-  assign col_dep_ready = pair_cleared && in_ready[0] && in_ready[1];
+  assign previous_slot = (cur_slot == 3'd0) ? 3'd4 : cur_slot - 1'b1;
+  assign column_allowed = pair_cleared || col_dep_previous;
+  assign column_enter = col_dep_valid && column_allowed && in_ready[0] && in_ready[1];
+  assign col_dep_ready = column_allowed && in_ready[0] && in_ready[1];
 
   for (genvar half = 0; half < 2; half++) begin : g_column
     assign in_valid[half] = column_enter;
-    assign in_word[half] = {cur_slot, col_dep_column[7:2], 1'(half)};
+    assign in_word[half] = {col_dep_previous ? previous_slot : cur_slot, col_dep_column[7:2], 1'(half)};
     assign in_xor[half] = col_dep_syndrome[2 * SYNDROME_W * half +: 2 * SYNDROME_W];
     assign in_set[half] = {2'b10, 2'b10};
-    assign in_seq[half] = cur_seq;
+    assign in_seq[half] = col_dep_previous ? cur_seq - 1'b1 : cur_seq;
     assign in_mark[half] = 1'b0;
   end
 
   // a row of the previous block may still arrive early in the next period
   assign in_valid[2] = row_dep_valid && (clear_done || row_dep_previous);
-  assign in_word[2] = {row_dep_previous ? ((cur_slot == 3'd0) ? 3'd4 : cur_slot - 1'b1) : cur_slot, row_dep_row[7:1]};
+  assign in_word[2] = {row_dep_previous ? previous_slot : cur_slot, row_dep_row[7:1]};
   assign in_xor[2] = place(row_dep_row[0], row_dep_syndrome);
   assign in_set[2] = row_dep_row[0] ? {2'b01, 2'b00} : {2'b00, 2'b01};
   assign in_seq[2] = row_dep_previous ? cur_seq - 1'b1 : cur_seq;

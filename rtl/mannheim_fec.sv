@@ -64,6 +64,7 @@ module mannheim_fec
   logic [2:0]                                      cur_slot;
   logic [3:0]                                      cur_index;
   logic                                            running;
+  logic                                            aligned;
   logic                                            clear_done;
   logic                                            pair_cleared;
   logic                                            memory_ready;
@@ -75,6 +76,7 @@ module mannheim_fec
   logic [SYNDROME_W-1:0]                           row_dep_syndrome;
   logic                                            row_dep_previous;
   logic                                            col_dep_valid;
+  logic                                            col_dep_previous;
   logic                                            col_dep_ready;
   logic [ROW_W-1:0]                                col_dep_column;
   logic [4*SYNDROME_W-1:0]                         col_dep_syndrome;
@@ -179,7 +181,7 @@ module mannheim_fec
     .block_in        (block_in),
     .block_out       (block_out),
     .core_clear_done (memory_ready),
-    .core_aligned    (running),
+    .core_aligned    (aligned),
     .active_mode     (mode)
   );
 
@@ -203,6 +205,7 @@ module mannheim_fec
     .cur_slot             (cur_slot),
     .cur_index            (cur_index),
     .running              (running),
+    .aligned              (aligned),
     .clear_done           (clear_done),
     .row_dep_valid        (row_dep_valid),
     .row_dep_ready        (row_dep_ready),
@@ -210,6 +213,7 @@ module mannheim_fec
     .row_dep_syndrome     (row_dep_syndrome),
     .row_dep_previous     (row_dep_previous),
     .col_dep_valid        (col_dep_valid),
+    .col_dep_previous     (col_dep_previous),
     .col_dep_ready        (col_dep_ready),
     .col_dep_column       (col_dep_column),
     .col_dep_syndrome     (col_dep_syndrome),
@@ -262,6 +266,7 @@ module mannheim_fec
     .row_dep_syndrome   (row_dep_syndrome),
     .row_dep_previous   (row_dep_previous),
     .col_dep_valid      (col_dep_valid),
+    .col_dep_previous   (col_dep_previous),
     .col_dep_ready      (col_dep_ready),
     .col_dep_column     (col_dep_column),
     .col_dep_syndrome   (col_dep_syndrome),

@@ -31,6 +31,7 @@ module fec_data_side_tb;
   logic [2:0]   cur_slot;
   logic [3:0]   cur_index;
   logic         running;
+  logic         core_aligned;
   logic         clear_done;
   logic         row_dep_valid;
   logic         row_dep_ready;
@@ -38,6 +39,7 @@ module fec_data_side_tb;
   logic [29:0]  row_dep_syndrome;
   logic         row_dep_previous;
   logic         col_dep_valid;
+  logic         col_dep_previous;
   logic         col_dep_ready;
   logic [7:0]   col_dep_column;
   logic [119:0] col_dep_syndrome;
@@ -78,6 +80,7 @@ module fec_data_side_tb;
     .cur_slot             (cur_slot),
     .cur_index            (cur_index),
     .running              (running),
+    .aligned              (core_aligned),
     .clear_done           (clear_done),
     .row_dep_valid        (row_dep_valid),
     .row_dep_ready        (row_dep_ready),
@@ -85,6 +88,7 @@ module fec_data_side_tb;
     .row_dep_syndrome     (row_dep_syndrome),
     .row_dep_previous     (row_dep_previous),
     .col_dep_valid        (col_dep_valid),
+    .col_dep_previous     (col_dep_previous),
     .col_dep_ready        (col_dep_ready),
     .col_dep_column       (col_dep_column),
     .col_dep_syndrome     (col_dep_syndrome),
@@ -279,8 +283,8 @@ module fec_data_side_tb;
   int  out_word;
   int  rows_seen [MAX_BLOCKS];
   bit  row_done [MAX_BLOCKS][256];
-  int  columns_seen;
-  int  column_finish;
+  int  columns_seen [MAX_BLOCKS];
+  int  period_begins [MAX_BLOCKS + 1];
   int  release_finish;
   int  align_count;
   int  block_in_count;
@@ -581,16 +585,14 @@ module fec_data_side_tb;
           end
           period_min = (length < period_min) ? length : period_min;
           period_max = (length > period_max) ? length : period_max;
-          if (period >= 1 && columns_seen != m / 4) begin
+          // the strip of B[i-1] may end in T(i+1), but no later
+          if (period >= 2 && columns_seen[period - 2] != m / 4) begin
             bad_deposit_count++;
-            $display("  period %0d: %0d column deposits", period, columns_seen);
+            $display("  block %0d: %0d column deposits by the end of T(%0d)", period - 2, columns_seen[period - 2], period);
           end
           if (period >= 1 && rows_seen[period - 1] != m) begin
             bad_deposit_count++;
             $display("  block %0d: %0d row deposits", period - 1, rows_seen[period - 1]);
-          end
-          if (period >= 1) begin
-            strip_max = (column_finish > strip_max) ? column_finish : strip_max;
           end
           if (period >= 6) begin
             release_max = (release_finish > release_max) ? release_finish : release_max;
@@ -598,7 +600,9 @@ module fec_data_side_tb;
         end
         period++;
         period_begin = cycle;
-        columns_seen = 0;
+        if (period >= 0 && period <= MAX_BLOCKS) begin
+          period_begins[period] = (period == 0) ? cycle - 1 : cycle;
+        end
         clear_seen = 1'b0;
         if (period == 0) begin
           // the bench counts from the cycle after the first word
@@ -720,11 +724,14 @@ module fec_data_side_tb;
         end
       end
 
-      // window side: column deposits of the previous block
+      // window side: column deposits of B[i-1], or of B[i-2] from a strip that ran late
       if (col_dep_valid && col_dep_ready) begin
         int generation;
-        generation = base_generation + period - 1;
-        if (!clear_seen || period < 1) begin
+        int block;
+        int finish;
+        block = col_dep_previous ? period - 2 : period - 1;
+        generation = base_generation + block;
+        if ((!col_dep_previous && !clear_seen) || block < 0) begin
           bad_clear_order++;
         end else begin
           bit mismatch;
@@ -739,11 +746,18 @@ module fec_data_side_tb;
             end
           end
         end
-        columns_seen++;
-        column_finish = cycle - period_begin;
+        if (block >= 0) begin
+          columns_seen[block]++;
+          finish = cycle - period_begins[block + 1];
+          strip_max = (finish > strip_max) ? finish : strip_max;
+        end
       end
       row_dep_ready <= (deposit_pattern == 0) || ($urandom_range(99) < 75);
-      col_dep_ready <= (deposit_pattern == 0) || ($urandom_range(99) < 75);
+      if (deposit_pattern == 2) begin
+        col_dep_ready <= (cycle % 4 == 0);
+      end else begin
+        col_dep_ready <= (deposit_pattern == 0) || ($urandom_range(99) < 75);
+      end
 
       // correction side: flips
       if (flip_valid && flip_ready) begin
@@ -755,12 +769,13 @@ module fec_data_side_tb;
         expected_read = 1'b0;
         if (flip.block == period) begin
           expected_read = 1'b0;
-        end else if (flip.block <= period - 2) begin
+        end else if (flip.block <= period - 3 || columns_seen[flip.block] == m / 4) begin
           expected_read = 1'b1;
-        end else if (!clear_seen) begin
+        end else if (flip.block == period - 1 && !clear_seen) begin
           expected_read = 1'b0;
-        end else if (columns_seen == m / 4) begin
-          expected_read = 1'b1;
+        end else if (flip.block == period - 1 && period >= 2 && columns_seen[period - 2] != m / 4) begin
+          // the strip of B[i-1] has not started while that of B[i-2] still runs
+          expected_read = 1'b0;
         end else begin
           known = 1'b0;
         end
@@ -849,6 +864,7 @@ module fec_data_side_tb;
     flip_presented = 1'b0;
     for (int block = 0; block < MAX_BLOCKS; block++) begin
       rows_seen[block] = 0;
+      columns_seen[block] = 0;
       for (int row = 0; row < 256; row++) begin
         row_done[block][row] = 1'b0;
       end
@@ -917,7 +933,7 @@ module fec_data_side_tb;
   endtask
 
   task automatic common_checks(input string name, input int released);
-    $display("  periods %0d..%0d cycles, last column deposit at cycle %0d, release done at cycle %0d",
+    $display("  periods %0d..%0d cycles, last column deposit at cycle %0d of its pair's period, release done at cycle %0d",
              period_min, period_max, strip_max, release_max);
     report({name, ": encoder self-check"}, bad_encoder);
     report({name, ": payload out equals payload in"}, bad_payload + ((out_block >= released) ? 0 : 1));
@@ -1121,6 +1137,10 @@ module fec_data_side_tb;
     traffic_run("m128 input gaps, random and long client stalls", MODE_M128, 12, 3, 2, 1, 1'b1);
 
     report("release buffer flips taken ahead of older eligible ones", (release_first_total > 0) ? 0 : 1);
+
+    // column deposits taken one cycle in four, so that strips end in the next period
+    traffic_run("m256 slow column deposits, flips", MODE_M256, 14, 0, 0, 2, 1'b1);
+    report("m256 slow column deposits: strips run into the next period", (strip_max > 512) ? 0 : 1);
 
     // resets and framing
     reset_run("m256 core reset in mid-block", MODE_M256, 22, 9, 300);

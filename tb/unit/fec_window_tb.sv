@@ -72,6 +72,7 @@ module fec_window_tb;
   logic [29:0]                                     unit_row_syndrome = '0;
   logic                                            unit_row_previous = 1'b0;
   logic                                            unit_col_valid = 1'b0;
+  logic                                            unit_col_previous = 1'b0;
   logic                                            unit_col_ready;
   logic [7:0]                                      unit_col_column = '0;
   logic [119:0]                                    unit_col_syndrome = '0;
@@ -114,6 +115,7 @@ module fec_window_tb;
     .row_dep_previous (unit_row_previous),
     .col_dep_valid    (unit_col_valid),
     .col_dep_ready    (unit_col_ready),
+    .col_dep_previous (unit_col_previous),
     .col_dep_column   (unit_col_column),
     .col_dep_syndrome (unit_col_syndrome),
     .own_valid        (unit_own_valid),
@@ -439,6 +441,7 @@ module fec_window_tb;
         unit_col_valid = 1'b1;
         unit_col_column = 8'($urandom_range(0, 7) * 16 + 4 * $urandom_range(0, 1));
         unit_col_syndrome = {$urandom, $urandom, $urandom, $urandom};
+        unit_col_previous = ($urandom_range(0, 3) == 0);
       end
       if (!unit_own_valid && $urandom_range(0, 1) == 0) begin
         unit_own_valid = 1'b1;
@@ -463,6 +466,7 @@ module fec_window_tb;
     unit_row_valid = 1'b0;
     unit_row_previous = 1'b0;
     unit_col_valid = 1'b0;
+    unit_col_previous = 1'b0;
     unit_own_valid = 1'b0;
     unit_cross_valid = 1'b0;
     unit_sweep_read = '0;
@@ -541,6 +545,49 @@ module fec_window_tb;
         check(nonzero == 0, "cleared slot holds only the new deposit and the crossing update");
       end
       check(unit_mismatches() == 0, "other slots keep their words through the clear");
+    end
+
+    // a strip that ran late deposits into the previous pair while the new one is cleared
+    $display("[%0d] memory: column deposit of the previous pair during a slot clear", cycle);
+    begin
+      int taken_during_clear;
+      int word;
+      logic [63:0] old_word [2];
+      word = 128 * unit_cur_slot + 18;
+      for (int half = 0; half < 2; half++) begin
+        old_word[half] = unit_peek((word + half) % 10, (word + half) / 10);
+      end
+      unit_col_valid = 1'b1;
+      unit_col_previous = 1'b1;
+      unit_col_column = 8'd36;
+      unit_col_syndrome = {30'h1234567, 30'h0abcdef, 30'h2222222, 30'h0000111};
+      unit_period_start = 1'b1;
+      unit_cur_seq = unit_cur_seq + 1'b1;
+      unit_cur_slot = (unit_cur_slot == 3'd4) ? 3'd0 : unit_cur_slot + 1'b1;
+      taken_during_clear = 0;
+      @(posedge clk);
+      if (unit_col_ready) taken_during_clear++;
+      @(negedge clk);
+      if (unit_col_ready) unit_col_valid = 1'b0;
+      unit_period_start = 1'b0;
+      while (unit_col_valid) begin
+        @(posedge clk);
+        if (unit_col_ready && !unit_clear_done) taken_during_clear++;
+        if (unit_col_ready) begin
+          @(negedge clk);
+          unit_col_valid = 1'b0;
+        end else begin
+          @(negedge clk);
+        end
+      end
+      unit_col_previous = 1'b0;
+      while (!unit_clear_done) @(negedge clk);
+      unit_idle(6);
+      check(taken_during_clear == 1, "previous pair's column deposit taken during the clear");
+      check(unit_peek(word % 10, word / 10) == (old_word[0] ^ {2'b10, 30'h2222222, 2'b10, 30'h0000111})
+            && unit_peek((word + 1) % 10, (word + 1) / 10) == (old_word[1] ^ {2'b10, 30'h1234567, 2'b10, 30'h0abcdef}),
+            "previous pair's column deposit lands in its own slot");
+      check(unit_mismatches() == 0, "other slots keep their words");
     end
 
     // departed pairs: an update naming pair cur-5 changes nothing
@@ -667,6 +714,7 @@ module fec_window_tb;
     .row_dep_previous (1'b0),
     .col_dep_valid    (col_dep_valid),
     .col_dep_ready    (col_dep_ready),
+    .col_dep_previous (1'b0),
     .col_dep_column   (col_dep_column),
     .col_dep_syndrome (col_dep_syndrome),
     .own_valid        (own_valid),
