@@ -28,7 +28,7 @@ the plan's review and R14 to R18 from the second review of the plan.
      - serious
      - A flip updates its crossing codeword only if the strip reader has already read the word, decided
        from its position at the start of the flip's accept cycle. A strip read waits for flips accepted or
-       queued to its word. No update waits for a clear.
+       queued to its word.
      - ``+test=review``, ``tb/unit/fec_data_side_tb.sv``
    * - R3
      - A result of the oldest pair returns after the slide, or a flip in its column half updates it, but its
@@ -77,8 +77,9 @@ the plan's review and R14 to R18 from the second review of the plan.
      - Update reads won the read ports over the sweep, and incomplete slots were swept, which gave about
        1,640 useful decodes per m256 period (1.28 passes) before any correction.
      - serious
-     - The sweep has priority on the read ports, reads ahead up to four words a cycle into a FIFO, and skips
-       incomplete slots and zero syndromes.
+     - The sweep has priority on the read ports, except that it leaves them to a waiting deposit for at most
+       two cycles in three. It reads ahead up to four words a cycle into a FIFO and skips incomplete slots
+       and zero syndromes.
      - ``+test=workload`` (decodes dispatched per period)
    * - R10
      - A single update pipeline gives 512 updates per m256 period, half of them taken by deposits, so
@@ -87,7 +88,7 @@ the plan's review and R14 to R18 from the second review of the plan.
      - Ten update lanes, one per syndrome macro, and a data path of one flipped word a cycle. The design bit
        error rate is 4e-3 from B[1] on. Pair 0 after a core reset is never decoded, so B[0] is corrected
        through pair 1 alone and cannot be fully corrected at 4e-3.
-     - ``+test=stress`` (4e-3 from B[1] on, 1e-3 in B[0])
+     - ``+test=stress`` (4e-3 from B[1] on, 1e-3 in B[0]), which passes with every period at 512 cycles
    * - R11
      - The cell budget counted 5,000 cells per decoder and 5,000 for the multiplexers. Log and root tables,
        inversions, write selects and bus repeaters need about 9,900 and 8,500.
@@ -119,7 +120,8 @@ the plan's review and R14 to R18 from the second review of the plan.
        decodes the departed pair's syndromes as the new pair's.
      - serious
      - The new pair is left out of the sweep until its slots are cleared, and reads of it are discarded,
-       those in the syndrome FIFO included.
+       those in the syndrome FIFO included. Own and crossing updates of the new pair wait until its clear
+       is done.
      - ``tb/unit/fec_window_tb.sv``, ``+test=review``
    * - R16
      - Strip reads outrank correction on their buffer for half the period at m256. Decodes stop behind a
@@ -128,9 +130,10 @@ the plan's review and R14 to R18 from the second review of the plan.
      - serious
      - While a flip for its buffer waits, the strip reader leaves at least one cycle in four of its banks to
        correction, and otherwise it reads every cycle. Flips wait in one queue, from which a flip for a free
-       bank passes a blocked one, and flips for the release buffer go first.
-     - ``+test=workload`` (input rate at m256), ``+test=stress``, ``tb/unit/fec_data_side_tb.sv`` (a waiting
-       flip gets a cycle in four)
+       bank passes a blocked one, and flips for the release buffer go first. A strip read that is not done
+       at the end of its period goes on in the next one.
+     - ``+test=workload`` (input rate at m256), ``+test=stress`` (every period 512 cycles at 4e-3 from B[1]
+       on), ``tb/unit/fec_data_side_tb.sv`` (a waiting flip gets a cycle in four)
    * - R17
      - A release read bus of one word cannot finish a block within the period at m256 or m192, because 512
        or 384 reads plus the pipeline latency exceed P.

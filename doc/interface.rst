@@ -186,9 +186,10 @@ cycle that meets all of these conditions:
 - from T(6) on, the last payload word of B[i-6] has been transferred on the client link in an earlier
   cycle.
 
-The core's own work on the previous block must be finished too (its row syndromes stored and the strip read
-of B[i-1] done). The specification's cycle budgets place both well inside the first P cycles of a period, so
-they never move the end of a period in normal operation.
+The core's own work on older blocks must be finished too (the row syndromes of B[i-1] stored and the strip
+read of B[i-2] done). The strip read of B[i-1] may go on into T(i+1). The specification's cycle budgets
+place both well inside the first P cycles of a period, so they never move the end of a period in normal
+operation.
 
 ``in_ready`` is low during a core reset and the syndrome clear that follows it (see Resets). It is then high
 while the core discards words before B[0]. From T(0) on, ``in_ready`` is low from the cycle after the last
@@ -239,9 +240,9 @@ exactly as the encoder produced it. With no errors at all, the decoders are neve
 and CORRECTED stay at zero. With more errors the core corrects what iterative decoding reaches within the
 window of five pairs, and the output may keep some errors.
 
-Beyond these cases the counter values depend on the order in which codewords are decoded. A codeword decoded
-against a syndrome that an update in flight has not yet reached can flip bits that a later pass flips back,
-and each of these flips counts. You can rely on these relations at any time when no decode is in flight:
+Beyond these cases the counter values depend on the order in which codewords are decoded. A codeword with more
+errors than it can correct may be miscorrected, a later pass can flip those bits back, and each of these
+flips counts. You can rely on these relations at any time when no decode is in flight:
 
 - FAILED is at most DECODES;
 - CORRECTED is at most three times the difference DECODES minus FAILED;
@@ -419,16 +420,18 @@ the core.
        both banks of its buffer for the whole of its read phase. The strip reader gives cycles to correction
        as the next row says.
    * - data bank
-     - correction and strip reader on a word of B[i-1]
+     - correction and strip reader on a word of the strip buffer (B[i-1], or B[i-2] while its strip runs
+       late)
      - While a flip for the buffer waits, the strip reader leaves at least one cycle in four of the
        buffer's banks to correction, and otherwise it reads every cycle. The strip reader's position at the
        start of the flip's accept cycle decides. If the strip reader has read the word by then, the flip
        also updates the crossing codeword's syndrome. If not, a strip read of that word, in the accept cycle
-       or later, waits until the flip is written, so it reads the corrected bit, and the flip updates only
-       its own codeword. Either order gives consistent syndromes.
+       or later, waits until the flip is written and leaves both banks of the buffer to correction
+       meanwhile, so it reads the corrected bit, and the flip updates only its own codeword. Either order
+       gives consistent syndromes.
    * - data bank
      - correction and ingest on a word of B[i]
-     - The ingest writes each word within two cycles of taking it, well before the row's syndrome is
+     - The ingest writes each word within three cycles of taking it, well before the row's syndrome is
        deposited, so no flip can reach a word that is still to be written.
    * - data bank
      - two flips in one word, or a read of a word with a write in flight
@@ -447,6 +450,16 @@ the core.
      - read and write of one word in the same cycle
      - The memory returns the old word. Update reads and sweep reads both take the new value from the
        lane's forward path.
+   * - syndrome read port
+     - sweep read and a deposit or update read in one cycle
+     - The sweep read goes first and the other waits. While a row or column deposit waits, the sweep leaves
+       the read ports free for at most two cycles in three, so the deposits keep pace with the ingest and
+       the strip reader.
+   * - syndrome word
+     - decodes of two codewords that share a bit (one in each of two neighbouring pairs)
+     - A visit of the sweep starts only when the results of the visit before last, and of the last visit if
+       it swept the same pair or a neighbour, have reached the syndromes. Neither codeword is decoded while
+       the other's flip of the shared bit is still on its way.
    * - syndrome word
      - update for a pair that has left the window
      - The update is dropped, and its data flip still goes ahead.
@@ -454,6 +467,11 @@ the core.
      - sweep read of the newest pair before its slots are cleared
      - The pair is left out of the sweep until its clear is done, and any read of it, in the syndrome FIFO
        too, is discarded.
+   * - syndrome word
+     - deposit or update of the newest pair before its slots are cleared
+     - A row deposit waits until the clear has written its word. A column deposit and every own or crossing
+       update wait until the whole clear is done. Deposits of the previous pair, from rows or a strip that
+       run late, do not wait.
    * - counter
      - AR handshake and a counter update at the same edge
      - The read returns the value before the update, as described under Registers.

@@ -127,6 +127,10 @@ Window and period timeline
 
 During period T(i) block B[i] arrives. A period lasts at least P cycles and ends when B[i] is complete and
 the release of B[i-6] has finished. The interface (section Block periods and in_ready) gives the exact rule.
+The deinterleaver link is registered at the port. Every word taken enters a port register at the edge of
+its transfer, and the core counts and stores it from there a cycle later. ``in_ready`` and the end of a
+period are decided from the next state of the counters, so the periods seen at the link follow the
+interface's rule, and the core's own ``period_start`` comes one cycle after the link's period boundary.
 Block b lives in buffer b mod 7, pair p in pair slot p mod 5, and a 4-bit sequence number travels with
 every tag so that ages can be compared.
 
@@ -145,7 +149,7 @@ buffers.
      - written row by row; its rows give the row syndromes of pair i
    * - B[i-1]
      - strip
-     - read in column strips for the column syndromes of pair i
+     - read in column strips for the column syndromes of pair i; the read may go on into T(i+1)
    * - B[i-2] to B[i-5]
      - window
      - corrected only
@@ -154,8 +158,9 @@ buffers.
      - read, stripped of parity and sent to the client
 
 Pair i is built in the slot that pair i-5 left at the end of T(i-1). The slot is cleared at the start of
-T(i), and until the clear is done pair i is left out of the sweep and its row deposits wait. Codeword (i, r)
-becomes decodable once both its row part (row r of B[i]) and its column part (column r of B[i-1]) are in.
+T(i), and until the clear is done pair i is left out of the sweep and its deposits and updates wait (rule 5).
+Codeword (i, r) becomes decodable once both its row part (row r of B[i]) and its column part (column r of
+B[i-1]) are in.
 
 Pair i leaves at the end of T(i+4). B[i] belongs to pairs i and i+1, so it is final when pair i+1 leaves at
 the end of T(i+5), and it is released during T(i+6). B[0] after a core reset is corrected through pair 1
@@ -174,14 +179,16 @@ Units
      - job
    * - ingest and syndrome
      - ``fec_ingest``, ``fec_row_syndrome``, ``fec_strip_reader``
-     - takes the deinterleaver link, counts words and periods, packs rows into row slots, computes row
-       syndromes, and reads the previous block in column strips for its column syndromes
+     - takes the deinterleaver link into a port register, counts words and periods, packs rows into row
+       slots, computes row syndromes, and reads the previous block in column strips for its column
+       syndromes
    * - component decoders
      - ``fec_decoder`` (``DECODERS`` instances)
      - take one syndrome a cycle and return up to three positions, or a failure, after a fixed latency
    * - window scheduler
      - ``fec_scheduler``
-     - sweeps the open pairs oldest first through a small syndrome FIFO and feeds every decoder each cycle
+     - sweeps the open pairs in the order oldest +0, +2, +4, +1, +3 through a small syndrome FIFO and
+       feeds every decoder each cycle
    * - correction
      - ``fec_correction``, ``fec_correction_queue``, ``fec_correction_power``
      - queues results, flips data bits by masked read-modify-write, updates the own and the crossing
@@ -237,7 +244,8 @@ Every deposit and update is a read-modify-write through the update lane of its m
 lane's write-back lands within three cycles of its read. Every lane read is compared with all write-backs of
 that lane still in flight and takes the youngest match's value from a forward path, one multiplexer behind
 the SRAM read. A read and a write of one word in the same cycle return the old word, and the forward path
-covers that case too. The sweep has priority on the read ports and reads up to four words a cycle.
+covers that case too. The sweep has priority on the read ports and reads up to four words a cycle, but it
+leaves them to a waiting deposit for at most two cycles in three (rule 10).
 
 
 Rules that close the known hazards
@@ -252,14 +260,19 @@ Rules that close the known hazards
 3. A flip updates its crossing codeword only if the strip reader has already read that word of that block.
    The data side decides this from the strip reader's position at the start of the flip's accept cycle. A
    strip read of the word in the accept cycle, or of a word with a flip queued or in flight, waits for the
-   flip's write, so the position cannot pass the word between the decision and the write. A flip in B[i]
-   during T(i) therefore never updates a crossing codeword, because the strip reader reads the corrected bit
-   in T(i+1). A flip in B[i-2] or an older block always does while the crossing pair is in the window.
+   flip's write, so the position cannot pass the word between the decision and the write. A strip read that
+   waits for a flip of its word leaves both banks of its buffer to correction until the flip is written.
+   The strip buffer is B[i-1], or B[i-2] while that strip runs late. A flip in a block newer than the strip
+   buffer never updates a crossing codeword, because the strip reader reads the corrected bit later. A flip
+   in an older block always does while the crossing pair is in the window.
 4. Every result, queue entry and update carries its pair's sequence number. An update whose pair has left
    the window when it is written is dropped, and its data flip still goes ahead.
-5. A pair's slots are cleared at the start of the period in which it opens, before the strip reader starts.
-   Until the clear is done the new pair is left out of the sweep, and every slot read of it, in the syndrome
-   FIFO too, is discarded. Entries of the departed pair are discarded from the FIFO at the slide.
+5. A pair's slots are cleared at the start of the period in which it opens, before the strip reader starts
+   on its column part. Until the clear is done the new pair is left out of the sweep, and every slot read of
+   it, in the syndrome FIFO too, is discarded. A row deposit of the new pair waits until the clear has
+   written its word, and a column deposit until the whole clear is done. Own and crossing updates of the new
+   pair wait until its clear is done. Deposits of the previous pair do not wait. Entries of the departed pair
+   are discarded from the FIFO at the slide.
 6. While a flip for its buffer waits, the strip reader leaves at least one cycle in four of that buffer's
    banks to correction, and otherwise it reads every cycle. Flips wait in one queue, from which the oldest
    flip whose bank is free is taken, so a flip for a free bank passes one for a busy bank. Flips for the
@@ -270,8 +283,12 @@ Rules that close the known hazards
    read is compared with the correction writes in flight to the same bank and address and waits on a match.
 9. The correction queue signals full before it can overflow, and the scheduler then holds dispatch. The
    correction unit always gets bank cycles, so the hold ends.
-10. A codeword read by the sweep while an update to it is in flight may be decoded against a stale
-    syndrome. Data and syndromes stay consistent, and a later pass repairs the result.
+10. The sweep visits the open pairs in the order oldest +0, +2, +4, +1, +3, leaving out offsets beyond
+    the newest open pair. A visit starts only when the results of the visit before last, and of the last
+    visit if it swept the same pair or a neighbour, have reached the syndromes. Two codewords that share a
+    bit lie in neighbouring pairs, so neither is decoded while the other's flip of that bit is on its way,
+    which would otherwise flip the bit in every pass. The sweep has priority on the syndrome read ports, and
+    it yields them to a waiting row or column deposit for at most two cycles in three.
 11. At every ``aclk`` edge that samples both resets low, MODE is loaded with m256. The active mode takes MODE
     at the next ``clk`` edge that samples ``rst_n`` low, because the core does not sample ``aresetn``, which
     arrives too late in the ``aclk`` cycle for a ``clk`` register. At power-up ``rst_n`` must therefore stay
@@ -365,15 +382,24 @@ uses at most a quarter of what is left to it.
 Strip reader
 ~~~~~~~~~~~~
 
-The strip reader waits for the clear of the new pair (13 cycles for 128 words on ten ports, about 15 with
-the handshakes). It then reads each 128-column strip two rows a cycle, and deposits the strip's column
-syndromes two columns a cycle after the read. A strip of m rows takes m/2 reads of two rows. At m192 the
-second strip holds only 64 columns, so it deposits 32 times.
+The strip reader reads one block at a time. The strip of B[i] starts in T(i+1) when the strip of B[i-1] and
+its last deposit are done and the clear of pair i+1 is done (13 cycles for 128 words on ten ports, about 15
+with the handshakes). It reads each 128-column strip two rows a cycle, so a strip of m rows takes m/2 reads.
+After the read it deposits the strip's column syndromes four columns (two syndrome words) a cycle, 32
+deposit cycles for a 128-column strip. At m192 the second strip holds only 64 columns and takes 16.
+
+A strip that is not finished at the end of its period goes on in the next one, where its pair is the
+previous one, and it deposits into the previous pair (``col_dep_previous``). A period ends only once the
+strip of B[i-2] is done, so a strip falls behind by at most one period, and a period is stretched only when
+strips take longer than P on average. In the stress run at 4e-3 the largest lag past a period end was 68
+cycles, and the lag returned to zero.
 
 The strip reader reads in every cycle unless a flip for its buffer waits (rule 6). It then leaves at least
 one cycle in four to correction, so under a steady stream of such flips its reads take up to a third longer.
-The done-by cycles below were measured in the data-side unit testbench at the line rate, with flips and
-without, over 41 seeds. They count from the first cycle of the period.
+A read that waits for a flip of its own word leaves both banks to correction until the flip is written
+(rule 3). The done-by cycles below are those of the last column deposit at the line rate with flips,
+counted from the first cycle of the pair's period. They come from one seed of the data-side unit
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -387,25 +413,21 @@ without, over 41 seeds. They count from the first cycle of the period.
    * - m256
      - 2
      - 2 x 128
-     - 2 x 64
-     - 401 to 425
-     - 87 to 111
+     - 2 x 32
+     - 350
+     - 162
    * - m192
      - 2
      - 2 x 96
-     - 64 + 32
-     - 305 to 330
-     - 54 to 79
+     - 32 + 16
+     - 269
+     - 115
    * - m128
      - 1
      - 64
-     - 64
-     - 141 to 167
-     - 89 to 115
-
-A period cannot end before the strip reader is done, so a column deposit that waits on its lane for longer
-than the margin stretches the period. If flips for the strip buffer waited in every cycle, the reads would
-take 2 x 171, 2 x 128 and 86 cycles, and the margins would fall to about 21, 11 and 88 cycles.
+     - 32
+     - 121
+     - 135
 
 Release
 ~~~~~~~
@@ -443,9 +465,9 @@ would need 512 reads at m256 and 384 at m192, no less than P, so it could never 
 Syndrome lanes
 ~~~~~~~~~~~~~~
 
-Per period, the lanes carry one read-modify-write for each row deposit (m), each column deposit (m/2) and
-each syndrome update. The design budget of one flipped bit a cycle bounds the updates to P crossing updates
-and P own-codeword updates. The clear writes 128 words. The ten macros offer 10P reads and 10P writes.
+Per period, the lanes carry one read-modify-write for each row deposit (m), each word of column syndromes
+(m/2) and each syndrome update. The design budget of one flipped bit a cycle bounds the updates to P crossing
+updates and P own-codeword updates. The clear writes 128 words. The ten macros offer 10P reads and 10P writes.
 
 .. list-table::
    :header-rows: 1
@@ -476,8 +498,8 @@ and P own-codeword updates. The clear writes 128 words. The ten macros offer 10P
      - 33%
 
 The sweep reads four consecutive words a cycle, which spreads its reads evenly over the ten macros, so an
-update read seldom waits more than a cycle for its read port. The three-cycle limit on the write-back counts
-from the read, not from the request.
+update read seldom waits more than a cycle for its read port. A waiting deposit gets the port from the sweep
+as rule 10 gives. The three-cycle limit on the write-back counts from the read, not from the request.
 
 At the design pre-FEC bit error rate of 4e-3 an m256 block holds about 65,536 x 4e-3 = 262 errors. The
 update budget of 512 flips a period covers them twice over, for the repeated and wrong flips of iterative
@@ -493,7 +515,8 @@ Latency
 
 The latency limit is eight block periods from the first word of a block in to its last payload word out.
 The design needs seven by construction, because B[i] arrives during T(i) and leaves during T(i+6). At m256
-with steady traffic seven periods are 3,584 cycles, 3.4 us.
+with steady traffic seven periods are 3,584 cycles, 3.4 us. The port register on the deinterleaver link does
+not change this, and the workload run measures 6.90 periods.
 
 Cells, macros and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
