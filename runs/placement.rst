@@ -55,3 +55,31 @@ syndrome pair (123% of what detailed routing can fill). Setup on the global rout
 
 The placed netlist of ``place-1`` was proved equal to the RTL it came from in 1 minute 35 seconds. The early
 sign-off run on its DEF passed its five checks (SIGNOFF PARTIAL) in 10 minutes 50 seconds.
+
+Port register
+-------------
+
+Commit f3d00f2 registers the deinterleaver link at the port: the accepted word enters a port register at
+the handshake edge, and every counter and the framing work from it a cycle later, so ``in_valid`` feeds
+three flip-flops only. Run ``place-2`` synthesized that commit (116,280 cells, 22,596 registers, estimate met
+by 3 ps) and placed it with the same flow on the same outline (48% utilization, 20,042 um2 of movable
+cells). Func setup at placement is met with 50.1 ps to spare and no failing endpoint. The worst paths now
+end in the release packer (``partial``), the correction unit's pending flags and the bank address
+registers, all at 50 to 52 ps. The floorplan and scan check passed (22,596 scan flip-flops on 16 chains, the
+clk chains within one flip-flop of each other).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-1
+     - place-2
+   * - func setup WNS (ps)
+     - -30.0
+     - +50.1
+   * - func setup TNS (ps)
+     - -305.9
+     - 0
+   * - failing endpoints
+     - 8
+     - 0

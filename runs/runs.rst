@@ -59,3 +59,13 @@ does not give the figure.
      - \-
      - 20,305
      - placement.rst
+   * - place-2
+     - f3d00f2
+     - placement
+     - +50.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 20,042 movable
+     - placement.rst
