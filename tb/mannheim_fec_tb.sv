@@ -58,6 +58,21 @@ module mannheim_fec_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // inputs set by the test tasks
+  logic rst_n_next = 1'b0;
+  logic aresetn_next = 1'b0;
+  logic s_axi_awvalid_next = 1'b0;
+  logic [11:0] s_axi_awaddr_next = '0;
+  logic [2:0] s_axi_awprot_next = '0;
+  logic s_axi_wvalid_next = 1'b0;
+  logic [31:0] s_axi_wdata_next = '0;
+  logic [3:0] s_axi_wstrb_next = '0;
+  logic s_axi_bready_next = 1'b0;
+  logic s_axi_arvalid_next = 1'b0;
+  logic [11:0] s_axi_araddr_next = '0;
+  logic [2:0] s_axi_arprot_next = '0;
+  logic s_axi_rready_next = 1'b0;
+
   mannheim_fec dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -139,6 +154,25 @@ module mannheim_fec_tb;
       clk = 1'b0;
       #(low_ns);
     end
+  end
+
+  // Apply the tasks' inputs at the falling edge of clk
+  // A task resumes at a rising edge, where a change would reach some flip-flops at that edge and others at
+  // the next one, depending on the simulator's order.
+  always @(negedge clk) begin
+    rst_n <= rst_n_next;
+    aresetn <= aresetn_next;
+    s_axi_awvalid <= s_axi_awvalid_next;
+    s_axi_awaddr <= s_axi_awaddr_next;
+    s_axi_awprot <= s_axi_awprot_next;
+    s_axi_wvalid <= s_axi_wvalid_next;
+    s_axi_wdata <= s_axi_wdata_next;
+    s_axi_wstrb <= s_axi_wstrb_next;
+    s_axi_bready <= s_axi_bready_next;
+    s_axi_arvalid <= s_axi_arvalid_next;
+    s_axi_araddr <= s_axi_araddr_next;
+    s_axi_arprot <= s_axi_arprot_next;
+    s_axi_rready <= s_axi_rready_next;
   end
 
   // mode and code tables
@@ -1330,18 +1364,18 @@ module mannheim_fec_tb;
   task automatic serve_read(input logic [11:0] address, output logic [31:0] data, input int ready_delay);
     int handshakes;
     handshakes = ar_handshakes;
-    s_axi_araddr <= address;
-    s_axi_arprot <= 3'(next_random());
-    s_axi_arvalid <= 1'b1;
+    s_axi_araddr_next <= address;
+    s_axi_arprot_next <= 3'(next_random());
+    s_axi_arvalid_next <= 1'b1;
     wait (ar_handshakes != handshakes);
-    s_axi_arvalid <= 1'b0;
+    s_axi_arvalid_next <= 1'b0;
     handshakes = r_handshakes;
     if (ready_delay > 0) begin
       repeat (ready_delay) @(posedge aclk);
     end
-    s_axi_rready <= 1'b1;
+    s_axi_rready_next <= 1'b1;
     wait (r_handshakes != handshakes);
-    s_axi_rready <= 1'b0;
+    s_axi_rready_next <= 1'b0;
     data = r_handshake_data;
     check_read(address, data);
   endtask
@@ -1356,11 +1390,11 @@ module mannheim_fec_tb;
           repeat (lag) @(posedge aclk);
         end
         address_handshakes = aw_handshakes;
-        s_axi_awaddr <= address;
-        s_axi_awprot <= 3'(next_random());
-        s_axi_awvalid <= 1'b1;
+        s_axi_awaddr_next <= address;
+        s_axi_awprot_next <= 3'(next_random());
+        s_axi_awvalid_next <= 1'b1;
         wait (aw_handshakes != address_handshakes);
-        s_axi_awvalid <= 1'b0;
+        s_axi_awvalid_next <= 1'b0;
       end
       begin
         int data_handshakes;
@@ -1368,20 +1402,20 @@ module mannheim_fec_tb;
           repeat (lag) @(posedge aclk);
         end
         data_handshakes = w_handshakes;
-        s_axi_wdata <= data;
-        s_axi_wstrb <= strobe;
-        s_axi_wvalid <= 1'b1;
+        s_axi_wdata_next <= data;
+        s_axi_wstrb_next <= strobe;
+        s_axi_wvalid_next <= 1'b1;
         wait (w_handshakes != data_handshakes);
-        s_axi_wvalid <= 1'b0;
+        s_axi_wvalid_next <= 1'b0;
       end
     join
     handshakes = b_handshakes;
     if (ready_delay > 0) begin
       repeat (ready_delay) @(posedge aclk);
     end
-    s_axi_bready <= 1'b1;
+    s_axi_bready_next <= 1'b1;
     wait (b_handshakes != handshakes);
-    s_axi_bready <= 1'b0;
+    s_axi_bready_next <= 1'b0;
   endtask
 
   // Check a read against the register model at its AR handshake
@@ -1451,11 +1485,11 @@ module mannheim_fec_tb;
   endtask
 
   task automatic power_up();
-    rst_n <= 1'b0;
-    aresetn <= 1'b0;
+    rst_n_next <= 1'b0;
+    aresetn_next <= 1'b0;
     repeat (4) @(posedge aclk);
-    rst_n <= 1'b1;
-    aresetn <= 1'b1;
+    rst_n_next <= 1'b1;
+    aresetn_next <= 1'b1;
     @(posedge aclk);
     read_expect(ADDRESS_MODE, 0, "MODE after power-up");
     set_mode(MODE_M256);
@@ -1472,9 +1506,9 @@ module mannheim_fec_tb;
 
   task automatic core_reset(input int cycles);
     @(posedge clk);
-    rst_n <= 1'b0;
+    rst_n_next <= 1'b0;
     repeat (cycles) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n_next <= 1'b1;
   endtask
 
   // Write MODE, reset the core and wait for in_ready
@@ -1717,7 +1751,7 @@ module mannheim_fec_tb;
     // Reset in the middle of B[7] while B[1] leaves
     wait (phase == PHASE_RUN && period_index == 7 && words_taken == 300);
     $display("bench: core reset at word 300 of B[7], payload word %0d of B[1]", out_word);
-    rst_n <= 1'b0;
+    rst_n_next <= 1'b0;
     wait_cycles(6);
     axi_read(ADDRESS_STATUS, data);
     if (data[6:4] !== 3'b001) begin
@@ -1726,7 +1760,7 @@ module mannheim_fec_tb;
     axi_read(ADDRESS_BLOCKS_IN, data);
     axi_read(ADDRESS_CORRECTED, data);
     @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n_next <= 1'b1;
     if (!in_valid && transmit_block < transmit_limit) begin
       fail("bench: no word offered in the first cycle after the core reset");
     end
@@ -1759,22 +1793,22 @@ module mannheim_fec_tb;
 
     // Reset the AXI slave with a read offered during it and in its first cycle
     @(posedge aclk);
-    aresetn <= 1'b0;
+    aresetn_next <= 1'b0;
     @(posedge aclk);
     handshakes = ar_handshakes;
-    s_axi_araddr <= ADDRESS_MODE;
-    s_axi_arvalid <= 1'b1;
+    s_axi_araddr_next <= ADDRESS_MODE;
+    s_axi_arvalid_next <= 1'b1;
     repeat (4) @(posedge aclk);
     if (ar_handshakes != handshakes) begin
       fail("a read was taken while aresetn was low");
     end
-    aresetn <= 1'b1;
+    aresetn_next <= 1'b1;
     wait (ar_handshakes != handshakes);
-    s_axi_arvalid <= 1'b0;
+    s_axi_arvalid_next <= 1'b0;
     handshakes = r_handshakes;
-    s_axi_rready <= 1'b1;
+    s_axi_rready_next <= 1'b1;
     wait (r_handshakes != handshakes);
-    s_axi_rready <= 1'b0;
+    s_axi_rready_next <= 1'b0;
     if (r_handshake_data !== 32'd0) begin
       fail($sformatf("MODE read %h in the first cycle after aresetn, expected the active mode 0", r_handshake_data));
     end
@@ -2029,32 +2063,32 @@ module mannheim_fec_tb;
     reads = ar_handshakes;
     responses = b_handshakes;
     data_responses = r_handshakes;
-    s_axi_awaddr <= ADDRESS_MODE;
-    s_axi_wdata <= 32'd2;
-    s_axi_wstrb <= 4'hf;
-    s_axi_awvalid <= 1'b1;
-    s_axi_wvalid <= 1'b1;
-    s_axi_araddr <= ADDRESS_STATUS;
-    s_axi_arvalid <= 1'b1;
+    s_axi_awaddr_next <= ADDRESS_MODE;
+    s_axi_wdata_next <= 32'd2;
+    s_axi_wstrb_next <= 4'hf;
+    s_axi_awvalid_next <= 1'b1;
+    s_axi_wvalid_next <= 1'b1;
+    s_axi_araddr_next <= ADDRESS_STATUS;
+    s_axi_arvalid_next <= 1'b1;
     wait (aw_handshakes != writes);
-    s_axi_wdata <= 32'd1;
+    s_axi_wdata_next <= 32'd1;
     wait (ar_handshakes != reads);
-    s_axi_araddr <= ADDRESS_MODE;
+    s_axi_araddr_next <= ADDRESS_MODE;
     repeat (6) @(posedge aclk);
     if (aw_handshakes != writes + 1 || ar_handshakes != reads + 1) begin
       fail("a request was taken while the response of its channel waited");
     end
 
     // Take both responses and let the second requests through
-    s_axi_bready <= 1'b1;
-    s_axi_rready <= 1'b1;
+    s_axi_bready_next <= 1'b1;
+    s_axi_rready_next <= 1'b1;
     wait (aw_handshakes == writes + 2 && ar_handshakes == reads + 2);
-    s_axi_awvalid <= 1'b0;
-    s_axi_wvalid <= 1'b0;
-    s_axi_arvalid <= 1'b0;
+    s_axi_awvalid_next <= 1'b0;
+    s_axi_wvalid_next <= 1'b0;
+    s_axi_arvalid_next <= 1'b0;
     wait (b_handshakes == responses + 2 && r_handshakes == data_responses + 2);
-    s_axi_bready <= 1'b0;
-    s_axi_rready <= 1'b0;
+    s_axi_bready_next <= 1'b0;
+    s_axi_rready_next <= 1'b0;
     read_expect(ADDRESS_MODE, 1, "MODE after two overlapping writes");
   endtask
 
@@ -2066,33 +2100,33 @@ module mannheim_fec_tb;
     read_expect(ADDRESS_STATUS, {25'd0, 1'b0, 1'b1, 1'b0, 2'b00, 2'd0}, "STATUS after power-up");
     axi_write(ADDRESS_MODE, 32'd2);
     @(posedge aclk);
-    rst_n <= 1'b0;
-    aresetn <= 1'b0;
+    rst_n_next <= 1'b0;
+    aresetn_next <= 1'b0;
     repeat (3) @(posedge aclk);
-    rst_n <= 1'b1;
-    aresetn <= 1'b1;
+    rst_n_next <= 1'b1;
+    aresetn_next <= 1'b1;
     read_expect(ADDRESS_MODE, 0, "MODE after both resets");
     wait_ready();
     read_expect(ADDRESS_STATUS, {25'd0, 1'b0, 1'b1, 1'b0, 2'b00, 2'd0}, "STATUS after both resets");
 
     // Release aresetn first, so that a MODE write before rst_n rises sets the mode
-    rst_n <= 1'b0;
-    aresetn <= 1'b0;
+    rst_n_next <= 1'b0;
+    aresetn_next <= 1'b0;
     repeat (3) @(posedge aclk);
-    aresetn <= 1'b1;
+    aresetn_next <= 1'b1;
     @(posedge aclk);
     axi_write(ADDRESS_MODE, 32'd1);
-    rst_n <= 1'b1;
+    rst_n_next <= 1'b1;
     wait_ready();
     read_expect(ADDRESS_STATUS, {25'd0, 1'b0, 1'b1, 1'b0, 2'b00, 2'd1}, "STATUS when MODE was written in reset");
 
     // Release rst_n first
-    rst_n <= 1'b0;
-    aresetn <= 1'b0;
+    rst_n_next <= 1'b0;
+    aresetn_next <= 1'b0;
     repeat (3) @(posedge aclk);
-    rst_n <= 1'b1;
+    rst_n_next <= 1'b1;
     repeat (3) @(posedge aclk);
-    aresetn <= 1'b1;
+    aresetn_next <= 1'b1;
     read_expect(ADDRESS_MODE, 0, "MODE when rst_n rose first");
     wait_ready();
     read_expect(ADDRESS_STATUS, {25'd0, 1'b0, 1'b1, 1'b0, 2'b00, 2'd0}, "STATUS when rst_n rose first");
