@@ -20,7 +20,7 @@ define stamp
   && { cmp -s $$list.sum $@ || mv $$list.sum $@; }; status=$$?; rm -f $$list $$list.sum; exit $$status
 endef
 
-.PHONY: all synth floorplan place early bench model-test check-floorplan signoff lint ci check-tools equivalence FORCE
+.PHONY: all synth floorplan place early bench mutants model-test check-floorplan signoff lint ci check-tools equivalence FORCE
 all: place
 
 include tools/tools.mk
@@ -44,6 +44,10 @@ early: $(PLACED_DEF)
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# Mutants of the RTL against the testbench
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only mutants --out $(BUILD)/signoff/mutants
+
 model-test:
 	python3 -m pytest -q tests/model
 
@@ -56,7 +60,7 @@ signoff: place
 # Each step runs in a make of its own, so that one failure leaves the others running. The flow's steps run in
 # order beside the testbench.
 CI_DIR = $(BUILD)/ci
-CI_STEPS = model-test lint bench synth floorplan place check-floorplan equivalence early
+CI_STEPS = model-test lint bench mutants synth floorplan place check-floorplan equivalence early
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -72,12 +76,14 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Steps that a step needs; it is not run, and fails, when one of them has failed
+CI_NEEDS_mutants = bench
 CI_NEEDS_floorplan = synth
 CI_NEEDS_place = floorplan
 CI_NEEDS_check-floorplan = place
 CI_NEEDS_equivalence = place
 CI_NEEDS_early = place
 
+ci-mutants: ci-bench
 ci-floorplan: ci-synth
 ci-place: ci-floorplan
 ci-check-floorplan ci-equivalence ci-early: ci-place

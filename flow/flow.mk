@@ -81,7 +81,7 @@ floorplan-picture: $(PICTURE_DEF)
 CTS_DEF = $(BUILD)/cts.def
 
 $(BUILD)/cts.sha: FORCE $(BUILD)/placed.odb
-	$(call stamp,$(BUILD)/placed.odb $(FLOW_SETTINGS) $(FLOW_DIR)/clock.tcl,$(FLOW_TOOL) $(FLOW_SDC))
+	$(call stamp,$(BUILD)/placed.odb $(wildcard $(FUNC_SDC_FILES)) $(FLOW_SETTINGS) $(FLOW_DIR)/clock.tcl,$(FLOW_TOOL) $(FLOW_SDC))
 
 $(BUILD)/cts.odb $(CTS_DEF) &: $(BUILD)/cts.sha
 	$(call flow_stage,clock)
@@ -93,9 +93,9 @@ $(BUILD)/clock_repair.sha: FORCE $(BUILD)/cts.odb
 $(BUILD)/clock_repair.odb $(BUILD)/clock_repair.def &: $(BUILD)/clock_repair.sha
 	$(call flow_stage,clock_repair)
 
-# Global routing
+# Global routing and the macros' clock leads on the routes
 $(BUILD)/global_route.sha: FORCE $(BUILD)/clock_repair.odb
-	$(call stamp,$(BUILD)/clock_repair.odb $(FLOW_SETTINGS) $(FLOW_DIR)/global_route.tcl,$(FLOW_TOOL) $(FLOW_SDC))
+	$(call stamp,$(BUILD)/clock_repair.odb $(wildcard $(FUNC_SDC_FILES)) $(FLOW_SETTINGS) $(FLOW_DIR)/global_route.tcl,$(FLOW_TOOL) $(FLOW_SDC))
 
 $(BUILD)/global_route.odb $(BUILD)/global_route.def &: $(BUILD)/global_route.sha
 	$(call flow_stage,global_route)

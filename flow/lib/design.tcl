@@ -123,3 +123,41 @@ proc pair_box {pair} {
   return [list [microns [$west_box xMin]] [microns [$west_box yMin]] \
     [microns [$east_box xMax]] [microns [$east_box yMax]]]
 }
+
+# Clock arrivals at the registers, macros and clock gates left out
+
+proc is_clock_gate {cell} {
+  return [string match ICG* [get_property $cell ref_name]]
+}
+
+# The timer does not call every macro a macro, so the database decides.
+proc is_block {cell} {
+  return [[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]
+}
+
+# Mean clock arrival at a clock's registers, macros and clock gates left out, in ps
+proc register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_block $cell] || [is_clock_gate $cell]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Least and greatest clock arrival at a clock's registers, in ps
+proc register_spread {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![is_block $cell] && ![is_clock_gate $cell]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}

@@ -6,54 +6,16 @@ read_constraints 0
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set clock_estimate -placement
 
-# lift the macros' clock pins off their nets
-# The tree builder would put the macros on a tree of their own that arrives far
-# ahead of their registers, so they join the tree only once it is built.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set groups {}
-  foreach name $macro_clock_pins {
-    set iterm [$inst findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    dict lappend groups [[$iterm getNet] getName] $name
-    $iterm disconnect
-  }
-  dict for {net pins} $groups {
-    lappend macro_clocks [list $inst $net $pins]
-  }
-}
-puts "lifted [llength $macro_clocks] macro clock groups off the clock nets"
-
-# build the tree
+# build the tree, macros included
+# Every macro clock pin gets a leaf buffer of its own at the register depth,
+# which the taps below lift up the tree.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter \
   -max_skew $clock_max_skew -apply_ndr $clock_ndr
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc is_macro_pin {pin} {
-  return [[[$pin getInst] getMaster] isBlock]
-}
-
-# Mean clock arrival at a clock's registers, macros left out, in ps
-proc register_arrival {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} {
-      continue
-    }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
-}
 
 proc port_net {name} {
   return [[[ord::get_db_block] findBTerm $name] getNet]
@@ -65,214 +27,121 @@ proc port_location {name} {
     [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Nets of the tree below a net, through the tree's buffers
-# The macros' own buffers are left out, so that no macro taps another's branch.
-proc tree_nets {net} {
-  set found [list $net]
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-          || [string match macro_clock_* [$inst getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found [$output getNet]
-          lappend queue [$output getNet]
-        }
-      }
+# give every macro clock pin a leaf buffer of its own
+# Each entry holds the macro, a clock pin and the buffer that drives only that pin.
+set macro_taps {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name $macro_clock_pins {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
     }
-  }
-  return $found
-}
-
-proc iterm_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc sta_pin {iterm} {
-  return [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
-}
-
-# Pins of the tree nets, with place and clock arrival, for the taps
-proc tap_points {nets} {
-  set points {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {[is_macro_pin $iterm]} {
-        continue
-      }
-      set arrival [get_property [sta_pin $iterm] arrival_max_rise]
-      if {$arrival eq ""} {
-        continue
-      }
-      lappend points [concat [list $net $arrival] [iterm_location $iterm]]
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] > 2
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set index [llength $macro_taps]
+      set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [get_full_name [sta_pin $iterm]]] \
+        -buffer_name macro_clock_$index -net_name macro_clock_$index]
+      set driver [net_driver [$iterm getNet]]
     }
+    lappend macro_taps [list $inst $name [$driver getInst]]
   }
-  return $points
 }
+puts "[llength $macro_taps] macro clock pins on leaf buffers of their own"
 
-# Estimated clock arrival at a macro through a buffer at a tap, in ps
-# The buffer stands beside the tap, so the tree sees one more pin only, and it
-# drives the wire to the macro: about 0.0017 L^2 ps on M5, and 0.04 L ps more
-# at the buffer.
-proc tap_arrival {point x y buffer_delay} {
-  lassign $point net arrival tap_x tap_y
-  set length [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-  return [expr {$arrival + $buffer_delay + 0.0017 * $length * $length + 0.04 * $length}]
-}
-
-# Mean clock arrival at the registers that drive a macro, in ps
-proc driver_arrival {inst pins} {
-  set data_pins {}
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] ni $pins} {
-      lappend data_pins $pin
-    }
-  }
-  set arrivals {}
-  foreach pin [get_fanin -to $data_pins -startpoints_only -flat] {
-    if {[get_property $pin is_register_clock]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    error "no register drives [$inst getName]"
-  }
-  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
-}
-
-proc macro_miss {clock_pin aim} {
-  estimate_parasitics -placement
-  return [expr {[get_property $clock_pin arrival_max_rise] - $aim}]
-}
-
-# Move a macro's buffer to the tap that best meets its aim
-# The buffer takes the latest tap within reach that is estimated not to pass the
-# aim, and delay buffers ahead of it make up the rest. A tap that turns out late
-# is dropped and the next one tried.
-proc tune_macro_tap {index} {
-  lassign [lindex $::macro_clocks $index] inst net_name pins
-  set block [ord::get_db_block]
-  set buffer [$block findInst macro_clock_$index]
-  set input [$buffer findITerm A]
-  set clock_pin [get_pins [get_full_name [get_cells [$inst getName]]]/[lindex $pins 0]]
-  lassign [driver_arrival $inst $pins] driver_mean
+# Bring a macro clock pin to its aim ahead of the macro's drivers
+# The leaf buffer moves up the tree, one level at a time, while its pin is
+# late, and delay buffers ahead of it make up an early pin. Levels are about
+# 45 ps apart and a delay buffer about 20 ps.
+proc tune_macro_tap {index lift} {
+  lassign [lindex $::macro_taps $index] inst name leaf
+  set clock_pin [get_pins [get_full_name [get_cells [$inst getName]]]/$name]
+  lassign [driver_arrival $inst $::macro_clock_pins] driver_mean
   set aim [expr {$driver_mean - $::macro_clock_lead}]
-  lassign [iterm_location [$inst findITerm [lindex $pins 0]]] x y
   set tolerance $::macro_clock_tolerance
+  set input [$leaf findITerm A]
+  set clock_iterm [$inst findITerm $name]
 
-  set delays {}
-  foreach cell [get_cells -quiet macro_clock_${index}_delay*] {
-    lappend delays [get_full_name $cell]
-  }
-  if {[$input getNet] ne "NULL" && [llength $delays] == 0
-      && [macro_miss $clock_pin $aim] > $tolerance} {
-    $input disconnect
-  }
-  if {[$input getNet] eq "NULL"} {
-    set points {}
-    foreach point [tap_points [tree_nets [$block findNet $net_name]]] {
-      lassign $point net arrival tap_x tap_y
-      if {abs($x - $tap_x) + abs($y - $tap_y) <= $::macro_tap_reach} {
-        lappend points $point
-      }
-    }
-    if {[llength $points] == 0} {
-      error "no tap of the clock tree lies within $::macro_tap_reach um of [$inst getName]"
-    }
-    set reachable $points
-    set buffer_delay $::macro_buffer_delay
-    for {set try 0} {$try < 6 && [llength $points] > 0} {incr try} {
-      set pick {}
-      set pick_cost 1e30
-      foreach point $points {
-        lassign $point net arrival tap_x tap_y
-        set estimate [tap_arrival $point $x $y $buffer_delay]
-        set cost [expr {$estimate <= $aim + $tolerance ? $aim - $estimate : 1e6 + $estimate}]
-        set cost [expr {$cost + 0.1 * (abs($x - $tap_x) + abs($y - $tap_y))}]
-        if {$cost < $pick_cost} {
-          set pick_cost $cost
-          set pick [list $point $estimate]
-        }
-      }
-      lassign $pick point estimate
-      lassign $point net arrival tap_x tap_y
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $net
-      $buffer setLocation [database_units $tap_x] [database_units $tap_y]
-      set miss [macro_miss $clock_pin $aim]
-      puts [format "macro_clock_%d tap %.1f %.1f: estimate %.1f ps, arrival %.1f ps, aim %.1f ps" \
-        $index $tap_x $tap_y $estimate [expr {$aim + $miss}] $aim]
-      if {$miss <= $tolerance} {
-        break
-      }
-      set buffer_delay [expr {$buffer_delay + $aim + $miss - $estimate}]
-      set points [lsearch -all -inline -not -exact $points $point]
-    }
+  # take out delay buffers while the pin is late
+  set miss [unpad_macro_clock $leaf $clock_pin $aim]
 
-    # fall back on the earliest tap, which the delay buffers then pad
-    if {$miss > $tolerance} {
-      set earliest [lindex [lsort -real -index 1 $reachable] 0]
-      $input disconnect
-      $input connect [lindex $earliest 0]
-      $buffer setLocation [database_units [lindex $earliest 2]] [database_units [lindex $earliest 3]]
-    }
-  }
-
-  # pad with delay buffers, or take one out where the tap came out late
-  set miss [macro_miss $clock_pin $aim]
-  set delays [lsort -dictionary $delays]
-  if {$miss > $tolerance && [llength $delays] > 0} {
-    remove_buffers [list [lindex $delays end]]
-    set miss [macro_miss $clock_pin $aim]
-  }
-  set location [list [microns [lindex [$buffer getLocation] 0]] [microns [lindex [$buffer getLocation] 1]]]
-  for {set step 0} {$miss < -$tolerance && $step < 16} {incr step} {
-    set delay [insert_buffer -buffer_cell $::macro_delay_buffer -load_pins [list [get_full_name [get_cells \
-      macro_clock_$index]]/A] -buffer_name macro_clock_${index}_delay -net_name macro_clock_${index}_delay \
-      -location $location]
-    set padded [macro_miss $clock_pin $aim]
-    if {$padded > $tolerance && abs($padded) > abs($miss)} {
-      remove_buffers [list [get_full_name $delay]]
-      set padded [macro_miss $clock_pin $aim]
-      set miss $padded
+  # lift the leaf buffer while its pin is late
+  for {set level 0} {$lift && $miss > $tolerance && $level < 3} {incr level} {
+    set parent [net_driver [$input getNet]]
+    if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
       break
     }
-    set miss $padded
+    set upper [[[$parent getInst] findITerm A] getNet]
+    if {$upper eq "NULL"} {
+      break
+    }
+    # The leaf buffer moves beside the buffer that it joins, so that the long
+    # wire to the macro hangs on the leaf buffer and not on the upper net,
+    # whose other registers it would delay. A place a quarter or half of the
+    # way towards the macro can come earlier, and is kept while the buffers
+    # already on the upper net lose no more than macro_clock_disturbance ps.
+    set lower [$input getNet]
+    set place [$leaf getLocation]
+    set neighbours {}
+    foreach iterm [$upper getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend neighbours [sta_pin $iterm]
+      }
+    }
+    set before [lmap pin $neighbours {get_property $pin arrival_max_rise}]
+    $input disconnect
+    $input connect $upper
+    lassign [[$parent getInst] getLocation] parent_x parent_y
+    lassign [$clock_iterm getAvgXY] found pin_x pin_y
+    set lifted 1e30
+    foreach share {0.0 0.25 0.5} {
+      set x [expr {round($parent_x + $share * ($pin_x - $parent_x))}]
+      set y [expr {round($parent_y + $share * ($pin_y - $parent_y))}]
+      $leaf setLocation $x $y
+      set trial [macro_miss $clock_pin $aim]
+      set disturbance [tcl::mathfunc::max 0 {*}[lmap pin $neighbours old $before {
+        expr {[get_property $pin arrival_max_rise] - $old}}]]
+      if {$share > 0 && $disturbance > $::macro_clock_disturbance} {
+        break
+      }
+      if {$trial < $lifted} {
+        set lifted $trial
+        set best [list $x $y]
+      }
+    }
+    $leaf setLocation {*}$best
+    set lifted [macro_miss $clock_pin $aim]
+    puts [format "%s/%s: lifted onto %s, arrival %.1f ps, aim %.1f ps" [$inst getName] $name [$upper getName] \
+      [expr {$aim + $lifted}] $aim]
+    if {$lifted > $miss || ($lifted < -$tolerance && abs($lifted) > abs($miss) + 20)} {
+      # The lift lost time or overshot by far, so it is taken back.
+      $input disconnect
+      $input connect $lower
+      $leaf setLocation {*}$place
+      set miss [macro_miss $clock_pin $aim]
+      break
+    }
+    set miss $lifted
   }
-  puts [format "macro_clock_%d: arrival %.1f ps, aim %.1f ps" $index [expr {$aim + $miss}] $aim]
+
+  # pad an early pin with delay buffers
+  set miss [pad_macro_clock $leaf $clock_pin $aim $index]
+  puts [format "%s/%s: arrival %.1f ps, aim %.1f ps" [$inst getName] $name [expr {$aim + $miss}] $aim]
 }
 
-# hang each macro on the tree
-set index 0
-foreach entry $macro_clocks {
-  lassign $entry inst net_name pins
-  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] macro_clock_$index]
-  set output [odb::dbNet_create $block macro_clock_$index]
-  [$buffer findITerm Y] connect $output
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $output
-  }
-  $buffer setPlacementStatus PLACED
-  tune_macro_tap $index
-  incr index
+# tap the macros, then tune again once the new cells are legal
+for {set index 0} {$index < [llength $macro_taps]} {incr index} {
+  tune_macro_tap $index 1
 }
-
-# tune the taps again once all are legal
-# Taps load the tree and legalizing moves the buffers, so the aims move too.
 foreach pass {1 2} {
   detailed_placement
   estimate_parasitics -placement
-  for {set index 0} {$index < [llength $macro_clocks]} {incr index} {
-    tune_macro_tap $index
+  for {set index 0} {$index < [llength $macro_taps]} {incr index} {
+    tune_macro_tap $index 1
   }
 }
 
@@ -311,18 +180,16 @@ estimate_parasitics -placement
 set core_mean [register_arrival $core_clock]
 set register_mean [register_arrival $register_clock]
 set report [open [report_path clock_tree.rpt] w]
-set lines [list [format "%-5s mean arrival %.1f ps" $core_clock $core_mean] \
-  [format "%-5s mean arrival %.1f ps, offset %+.1f ps" $register_clock $register_mean \
-    [expr {$register_mean - $core_mean}]]]
-set index 0
-foreach entry $macro_clocks {
-  lassign $entry inst net_name pins
-  lassign [driver_arrival $inst $pins] driver_mean count
-  set arrival [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/[lindex $pins 0]] \
-    arrival_max_rise]
-  lappend lines [format "%-48s clock %6.1f ps, lead %+6.1f ps on %d drivers (macro_clock_%d)" \
-    [$inst getName] $arrival [expr {$driver_mean - $arrival}] $count $index]
-  incr index
+set lines [list [format "%-5s mean arrival %.1f ps, registers %.1f to %.1f ps" $core_clock $core_mean \
+    {*}[register_spread $core_clock]] \
+  [format "%-5s mean arrival %.1f ps, registers %.1f to %.1f ps, offset %+.1f ps" $register_clock $register_mean \
+    {*}[register_spread $register_clock] [expr {$register_mean - $core_mean}]]]
+foreach entry $macro_taps {
+  lassign $entry inst name leaf
+  lassign [driver_arrival $inst $macro_clock_pins] driver_mean count
+  set arrival [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/$name] arrival_max_rise]
+  lappend lines [format "%-48s clock %6.1f ps, lead %+6.1f ps on %d drivers (%s)" \
+    [$inst getName]/$name $arrival [expr {$driver_mean - $arrival}] $count [$leaf getName]]
 }
 foreach line $lines {
   puts $line

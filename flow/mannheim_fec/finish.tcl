@@ -32,7 +32,7 @@ report_tns
 # routed again from fresh guides.
 set before [cell_state]
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 set after [cell_state]

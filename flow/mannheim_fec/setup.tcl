@@ -127,14 +127,13 @@ set clock_ndr half
 set core_clock clk
 set register_clock aclk
 
-# Each macro's clock pins hang on a buffer of their own, fed from the tree
-# where it arrives about 50 ps before the registers that drive the macro.
+# Each macro clock pin hangs on a leaf buffer of its own, lifted up the tree
+# until it arrives about 50 ps before the registers that drive the macro.
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set macro_clock_lead 50
 set macro_clock_tolerance 8
-set macro_buffer_delay 20.0
-set macro_tap_reach 60.0
+set macro_clock_disturbance 3
 set macro_delay_buffer BUFx2_ASAP7_75t_L
 
 # aclk is delayed at its port until its registers' mean arrival meets clk's.
@@ -148,6 +147,20 @@ set clock_offset_tolerance 6
 set setup_margin 0
 set hold_margin 10
 set hold_buffer_percent 20
+
+# Setup repair after placement sizes and buffers only. It swaps no pins,
+# rebuilds no logic and copies no gates, so the routed netlist keeps the logic
+# of the placed one.
+set setup_repair_options {-skip_pin_swap -skip_gate_cloning}
+
+# Registers behind input ports that miss setup may be clocked up to 25 ps after
+# the mean arrival, inside the 30 ps that the port budgets allow, keeping 5 ps
+# of setup slack on their own outputs. The smallest delay buffer adds 24 ps
+# ahead of a register, so registers with less room than 20 ps are left alone.
+set port_register_lag 25
+set port_register_margin 5
+set port_register_least_lag 20
+set port_lag_buffer BUFx2_ASAP7_75t_L
 
 # global routing
 # With a flat 25% reserve the first global route overflowed only on the
