@@ -69,3 +69,13 @@ does not give the figure.
      - \-
      - 20,042 movable
      - placement.rst
+   * - route-1
+     - place-1's placed design, flow of 4be7fd6
+     - routed, filled, GDS; partial sign-off timing
+     - -25.4 (sign-off), -19.1 (flow)
+     - -593 (sign-off)
+     - +15.0 (flow, FF)
+     - 1 edge, 1 track
+     - 0
+     - 146,079 cells
+     - routing.rst
