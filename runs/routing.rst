@@ -93,3 +93,38 @@ The project's checks on the routed layout, with the SPEF of the flow's extractio
 
 The routed netlist was proved equal to the RTL it came from. Not done: the fast corner and the shift mode of
 sign-off's timing, and the whole sign-off run.
+
+
+Routed with the port register
+-----------------------------
+
+Run ``route-2`` took the placed design that CI builds at commit 4be7fd6 (the RTL of f3d00f2, with the
+deinterleaver link registered at the port) through the same stages with the same flow: clock tree 192 s,
+post-tree repair 103 s, global route 51 s, detailed route 327 s, post-route repair and fill 71 s, then the GDS
+merge. These figures are the flow's own, from its extraction, and rest on the macros' typical-only views,
+so they are estimates. Sign-off's timing was not run on this database.
+
+::
+
+    routed setup (SS)   worst slack +23.43 ps, TNS 0
+    routed hold         worst slack +12.64 ps
+    global route        overflow 3 tracks on 3 gcell edges, 0 edges short of tracks
+    detailed route      0 violations; antenna 0 nets, 0 pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-2
+   * - hold buffers
+     - passed: 2,154 buffers, 174.3 um2 of 20,374.6 um2, 0.86%
+   * - Vt mix (routed netlist)
+     - passed: RVT 88.1%, LVT 7.9%, SLVT 4.0% of 144,705 cells
+   * - clock tree (routed DEF with its SPEF)
+     - failed twice: the aclk offset is +33.0 ps against the 30 ps band (clk mean insertion 353.8 ps, skew
+       73.8 ps over 22,572 registers; aclk 386.8 ps over 48), and data bank 0 leads its drivers by 12.2 ps
+       against the 25 to 75 ps window; the other 23 macros are inside it
+
+The two clock misses are listed in ``signoff/pending``. Without the SPEF the same check estimates the wires
+from placement and reports 14 macros outside the window, which is why it must be given the extracted
+parasitics of a routed layout.

@@ -79,3 +79,13 @@ does not give the figure.
      - 0
      - 146,079 cells
      - routing.rst
+   * - route-2
+     - place-2's netlist (f3d00f2), flow of 4be7fd6
+     - routed, filled, GDS
+     - +23.4 (flow)
+     - 0 (flow)
+     - +12.6 (flow)
+     - 3 edges, 3 tracks
+     - 0
+     - 20,375 (144,705 cells)
+     - routing.rst
