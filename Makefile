@@ -20,7 +20,7 @@ define stamp
   && { cmp -s $$list.sum $@ || mv $$list.sum $@; }; status=$$?; rm -f $$list $$list.sum; exit $$status
 endef
 
-.PHONY: all synth floorplan place early bench mutants model-test check-floorplan signoff lint ci check-tools equivalence FORCE
+.PHONY: all synth floorplan place early bench mutants coverage model-test check-floorplan signoff lint ci check-tools equivalence FORCE
 all: place
 
 include tools/tools.mk
@@ -51,16 +51,25 @@ mutants:
 model-test:
 	python3 -m pytest -q tests/model
 
-# Whole sign-off
-# The flow ends at placement for now, so the checks of the routed layout fail until routing joins it.
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/mannheim_fec
+# RTL line and branch coverage of the testbench
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only coverage --out $(BUILD)/signoff/coverage
+
+# Whole sign-off of the routed layout, then the project's own checks on it
+# The sign-off command exits 0 for an open verdict, whose misses are in signoff/pending, and the own checks
+# all run however many of them fail.
+signoff: gds route
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 4 --out $(BUILD)/signoff/mannheim_fec || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan checks SCAN_NETLIST=$(ROUTED_NETLIST) \
+	  VT_NETLIST=$(ROUTED_NETLIST) XCHECK_NETLIST=$(ROUTED_NETLIST) || status=1; \
+	exit $$status
 
 # Continuous integration
 # Each step runs in a make of its own, so that one failure leaves the others running. The flow's steps run in
 # order beside the testbench.
 CI_DIR = $(BUILD)/ci
-CI_STEPS = model-test lint bench mutants synth floorplan place check-floorplan equivalence early
+CI_STEPS = model-test lint bench mutants coverage synth floorplan place check-floorplan equivalence early
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -77,13 +86,14 @@ ci:
 
 # Steps that a step needs; it is not run, and fails, when one of them has failed
 CI_NEEDS_mutants = bench
+CI_NEEDS_coverage = bench
 CI_NEEDS_floorplan = synth
 CI_NEEDS_place = floorplan
 CI_NEEDS_check-floorplan = place
 CI_NEEDS_equivalence = place
 CI_NEEDS_early = place
 
-ci-mutants: ci-bench
+ci-mutants ci-coverage: ci-bench
 ci-floorplan: ci-synth
 ci-place: ci-floorplan
 ci-check-floorplan ci-equivalence ci-early: ci-place

@@ -84,9 +84,9 @@ check-b0: | $(SLOW_LIBS)
 	  LIBERTY_FAST="$(FAST_LIBS)" LIBERTY_SLOW="$(SLOW_LIBS)" HOLD_MARGIN_PS=5 SLEW_LIMIT_PS=100 \
 	  SHARE_LIMIT_PCT=3 $(CHECK_OPENROAD) scripts/check_b0_exposure.tcl,b0_exposure)
 
-# Clock tree after synthesis of the tree
+# Clock tree of the routed layout, on its extracted wires
 # The macro branch is planned about 50 ps ahead of the registers that drive the macros.
 check-clock-tree: | $(SLOW_LIBS)
-	$(call run_check,LEF="$(CHECK_LEFS)" DEF=$(CTS_DEF) SDC="$(FUNC_SDC_FILES)" LIBERTY="$(SLOW_LIBS)" \
+	$(call run_check,LEF="$(CHECK_LEFS)" DEF=$(ROUTED_DEF) SPEF=$(ROUTED_SPEF) SDC="$(FUNC_SDC_FILES)" LIBERTY="$(SLOW_LIBS)" \
 	  RC_FILE=$(PLATFORM_DIR)/setRC.tcl CORE_CLOCK=clk REGISTER_CLOCK=aclk OFFSET_LIMIT_PS=30 \
 	  MACRO_LEAD_PS="25 75" LEAF_SINK_LIMIT=64 $(CHECK_OPENROAD) scripts/check_clock_tree.tcl,clock_tree)

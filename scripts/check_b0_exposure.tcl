@@ -25,6 +25,8 @@ foreach liberty $::env(LIBERTY_SLOW) {
   read_liberty -corner slow $liberty
 }
 read_def $::env(DEF)
+# The constraints count port budgets from the built tree once told that it is built.
+set ::clock_tree_built 1
 foreach sdc $::env(SDC) {
   read_sdc $sdc
 }
