@@ -4,6 +4,16 @@ proc sta_pin {iterm} {
   return [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
 }
 
+proc port_net {name} {
+  return [[[ord::get_db_block] findBTerm $name] getNet]
+}
+
+proc port_location {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -34,8 +44,11 @@ proc driver_arrival {inst pins} {
 }
 
 # Arrival at a macro clock pin against its aim, on the stage's own wire estimate
+# A routed stage keeps its extracted parasitics, so clock_estimate is empty there.
 proc macro_miss {clock_pin aim} {
-  estimate_parasitics $::clock_estimate
+  if {$::clock_estimate ne ""} {
+    estimate_parasitics $::clock_estimate
+  }
   return [expr {[get_property $clock_pin arrival_max_rise] - $aim}]
 }
 
@@ -99,4 +112,19 @@ proc macro_clock_leaves {} {
     }
   }
   return $leaves
+}
+
+# Delay buffers between a clock port and its tree, from the port on
+proc port_delays {clock} {
+  set delays {}
+  set net [port_net $clock]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match ${clock}_delay* [[[lindex $loads 0] getInst] getName]]} {
+      return $delays
+    }
+    set buffer [[lindex $loads 0] getInst]
+    lappend delays $buffer
+    set net [[$buffer findITerm Y] getNet]
+  }
 }

@@ -17,16 +17,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc port_net {name} {
-  return [[[ord::get_db_block] findBTerm $name] getNet]
-}
-
-proc port_location {name} {
-  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 # give every macro clock pin a leaf buffer of its own
 # Each entry holds the macro, a clock pin and the buffer that drives only that pin.
 set macro_taps {}

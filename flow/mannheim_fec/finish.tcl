@@ -32,6 +32,70 @@ report_tns
 # routed again from fresh guides.
 set before [cell_state]
 global_route -start_incremental
+
+# trim the macros' clock leads on the extracted wires
+# New cells are rerouted with the repaired ones below, and so is every net
+# that a removed buffer joins.
+set clock_estimate ""
+set joined_nets {}
+set index 0
+foreach entry [macro_clock_leaves] {
+  lassign $entry inst name leaf
+  set clock_pin [get_pins [get_full_name [get_cells [$inst getName]]]/$name]
+  lassign [driver_arrival $inst $macro_clock_pins] driver_mean
+  set aim [expr {$driver_mean - $macro_clock_lead}]
+  set miss [macro_miss $clock_pin $aim]
+  if {abs($miss) > $routed_clock_tolerance} {
+    set delays [llength [macro_delays $leaf]]
+    if {$miss > 0} {
+      unpad_macro_clock $leaf $clock_pin $aim
+      if {[llength [macro_delays $leaf]] < $delays} {
+        lappend joined_nets [[$leaf findITerm A] getNet]
+      }
+    } else {
+      pad_macro_clock $leaf $clock_pin $aim trim_$index
+    }
+    puts [format "%s/%s: lead %+.1f ps, trimmed to %+.1f ps" [$inst getName] $name \
+      [expr {$macro_clock_lead - $miss}] [expr {$macro_clock_lead - [macro_miss $clock_pin $aim]}]]
+  }
+  incr index
+}
+
+# trim the aclk balance on the extracted wires
+# A late aclk loses delay buffers at its port, each worth its own delay on the
+# extracted wires, and an early one gains them.
+set offset [expr {[register_arrival $register_clock] - [register_arrival $core_clock]}]
+puts [format "clock means: offset of %s against %s %+.1f ps" $register_clock $core_clock $offset]
+set chain [port_delays $register_clock]
+while {$offset > $routed_clock_tolerance && [llength $chain] > 1} {
+  set buffer [lindex $chain end]
+  set name [get_full_name [get_cells [$buffer getName]]]
+  set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  if {abs($offset - $delay) >= abs($offset)} {
+    break
+  }
+  set load [lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  remove_buffers [list $name]
+  lappend joined_nets [$load getNet]
+  set offset [expr {$offset - $delay}]
+  set chain [lrange $chain 0 end-1]
+  puts [format "removed %s, offset foreseen at %+.1f ps" $name $offset]
+}
+while {$offset < -$routed_clock_tolerance} {
+  set buffer [insert_buffer -net [[port_net $register_clock] getName] -buffer_cell $clock_delay_buffer \
+    -buffer_name ${register_clock}_delay -net_name ${register_clock}_delay -location [port_location $register_clock]]
+  set name [get_full_name $buffer]
+  set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  if {abs($offset + $delay) >= abs($offset)} {
+    remove_buffers [list $name]
+    break
+  }
+  set offset [expr {$offset + $delay}]
+  puts [format "added %s, offset foreseen at %+.1f ps" $name $offset]
+}
+
+# repair setup and hold on the trimmed tree
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
@@ -52,6 +116,9 @@ dict for {name state} $before {
   if {![dict exists $after $name]} {
     puts "removed $name"
   }
+}
+foreach net $joined_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
