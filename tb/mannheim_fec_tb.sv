@@ -1122,7 +1122,8 @@ module mannheim_fec_tb;
       end
     endcase
 
-    if (out_valid === 1'b1 && !(phase == PHASE_RUN && period_index >= blocks_out + 6)) begin
+    // Judge out_valid from the first reset edge on, since the flip-flops start with any value
+    if (phase != PHASE_NONE && out_valid === 1'b1 && !(phase == PHASE_RUN && period_index >= blocks_out + 6)) begin
       fail($sformatf("out_valid high in T(%0d) before B[%0d] may leave", period_index, blocks_out));
     end
 
