@@ -57,10 +57,12 @@ coverage:
 
 # Whole sign-off of the routed layout, then the project's own checks on it
 # The sign-off command exits 0 for an open verdict, whose misses are in signoff/pending, and the own checks
-# all run however many of them fail.
+# all run however many of them fail. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
 signoff: gds route
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 4 --out $(BUILD)/signoff/mannheim_fec || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 4 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/mannheim_fec \
+	  || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan checks SCAN_NETLIST=$(ROUTED_NETLIST) \
 	  VT_NETLIST=$(ROUTED_NETLIST) XCHECK_NETLIST=$(ROUTED_NETLIST) || status=1; \
 	exit $$status
