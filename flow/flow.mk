@@ -69,13 +69,15 @@ check-floorplan: $(PLACED_DEF)
 
 # Layout picture for the documents, of the placed design unless PICTURE_DEF names another stage
 # The viewer draws cells only at four pixels a micron or more, so the picture is drawn at that scale and
-# then reduced to the width that the documents take.
+# then reduced to the width that the documents take. The routed picture is made with
+# PICTURE_DEF=build/routed.def PICTURE=doc/layout.png.
 PICTURE_DEF ?= $(PLACED_DEF)
+PICTURE ?= doc/floorplan.png
 PICTURE_WIDTH = 1000
 floorplan-picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) DEF=$(PICTURE_DEF) IMAGE=$(BUILD)/floorplan_full.png \
 	  openroad -no_init -no_splash -exit scripts/floorplan_picture.tcl
-	magick $(BUILD)/floorplan_full.png -resize $(PICTURE_WIDTH)x doc/floorplan.png
+	magick $(BUILD)/floorplan_full.png -resize $(PICTURE_WIDTH)x $(PICTURE)
 
 # Clock tree, the macros' taps and the aclk balance
 CTS_DEF = $(BUILD)/cts.def

@@ -21,115 +21,196 @@ proc cell_state {} {
   return $state
 }
 
+# Reroute every net that touches a new, resized or moved cell, and the nets
+# given, from fresh guides
+proc reroute_changes {before nets report} {
+  detailed_placement
+  set after [cell_state]
+  set touched {}
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      puts "removed $name"
+    }
+  }
+  foreach net $nets {
+    dict set touched [$net getName] $net
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "rerouting [dict size $touched] nets of [expr {[dict size $after] - [dict size $before]}] new and\
+    the changed cells"
+  global_route -end_incremental
+  detailed_route -output_drc [report_path $report] \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] -top_routing_layer $::signal_top_layer -verbose 1
+}
+
+# Move each macro clock pin one step towards its aim, and return the count
+# of changes and the nets whose pins changed
+# A late pin loses a delay buffer, or else its leaf buffer moves one level up
+# the tree beside its old driver. A lift that leaves the pin further from its
+# aim is taken back in the next round, so the last round lifts nothing. An
+# early pin gains a delay buffer.
+proc trim_macro_leads {round} {
+  set changes 0
+  set nets {}
+  set index 0
+  foreach entry [macro_clock_leaves] {
+    lassign $entry inst name leaf
+    incr index
+    set clock_pin [get_pins [get_full_name [get_cells [$inst getName]]]/$name]
+    lassign [driver_arrival $inst $::macro_clock_pins] driver_mean
+    set aim [expr {$driver_mean - $::macro_clock_lead}]
+    set miss [macro_miss $clock_pin $aim]
+    set key [$leaf getName]
+    set input [$leaf findITerm A]
+    set label [format "%s/%s: lead %+.1f ps" [$inst getName] $name [expr {$::macro_clock_lead - $miss}]]
+
+    # take back a lift that did not help
+    if {[dict exists $::clock_lifts $key]} {
+      lassign [dict get $::clock_lifts $key] lower place lifted_miss
+      dict unset ::clock_lifts $key
+      dict set ::clock_settled $key 1
+      if {abs($miss) > abs($lifted_miss)} {
+        set upper [$input getNet]
+        $input disconnect
+        $input connect $lower
+        $leaf setLocation {*}$place
+        lappend nets $upper $lower
+        incr changes
+        puts "$label, lift taken back"
+        continue
+      }
+    }
+    if {abs($miss) <= $::routed_clock_tolerance || [dict exists $::clock_settled $key]} {
+      continue
+    }
+
+    # take out a delay buffer, or lift the leaf buffer, of a late pin
+    if {$miss > 0} {
+      set delays [macro_delays $leaf]
+      if {[llength $delays] > 0} {
+        remove_buffers [list [get_full_name [get_cells [[lindex $delays 0] getName]]]]
+        lappend nets [$input getNet]
+        puts "$label, one delay buffer taken out"
+      } else {
+        set parent [net_driver [$input getNet]]
+        if {$round == $::clock_trim_rounds || $parent eq ""
+            || ![string match BUF* [[[$parent getInst] getMaster] getName]]
+            || [[[$parent getInst] findITerm A] getNet] eq "NULL"} {
+          dict set ::clock_settled $key 1
+          continue
+        }
+        set lower [$input getNet]
+        set upper [[[$parent getInst] findITerm A] getNet]
+        dict set ::clock_lifts $key [list $lower [$leaf getLocation] $miss]
+        $input disconnect
+        $input connect $upper
+        $leaf setLocation {*}[[$parent getInst] getLocation]
+        lappend nets $lower $upper
+        puts "$label, leaf buffer lifted onto [$upper getName]"
+      }
+    } else {
+
+      # pad an early pin
+      lassign [$leaf getLocation] x y
+      insert_buffer -buffer_cell $::macro_delay_buffer -load_pins [list [get_full_name [get_cells $key]]/A] \
+        -buffer_name macro_delay_trim_${round}_$index -net_name macro_delay_trim_${round}_$index \
+        -location [list [microns $x] [microns $y]]
+      puts "$label, one delay buffer added"
+    }
+    incr changes
+  }
+  return [list $changes $nets]
+}
+
+# Bring the aclk mean towards clk's, and return the count of changes and the
+# nets whose pins changed
+# A late aclk loses delay buffers at its port, each worth its own delay on
+# the extracted wires, and an early one gains them.
+proc trim_clock_offset {} {
+  set changes 0
+  set nets {}
+  set offset [expr {[register_arrival $::register_clock] - [register_arrival $::core_clock]}]
+  puts [format "clock means: offset of %s against %s %+.1f ps" $::register_clock $::core_clock $offset]
+  set chain [port_delays $::register_clock]
+  while {$offset > $::routed_clock_tolerance && [llength $chain] > 1} {
+    set buffer [lindex $chain end]
+    set name [get_full_name [get_cells [$buffer getName]]]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {abs($offset - $delay) >= abs($offset)} {
+      break
+    }
+    set load [lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    remove_buffers [list $name]
+    lappend nets [$load getNet]
+    set offset [expr {$offset - $delay}]
+    set chain [lrange $chain 0 end-1]
+    incr changes
+    puts [format "removed %s, offset foreseen at %+.1f ps" $name $offset]
+  }
+  while {$offset < -$::routed_clock_tolerance} {
+    set buffer [insert_buffer -net [[port_net $::register_clock] getName] -buffer_cell $::clock_delay_buffer \
+      -buffer_name ${::register_clock}_delay -net_name ${::register_clock}_delay \
+      -location [port_location $::register_clock]]
+    set name [get_full_name $buffer]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {abs($offset + $delay) >= abs($offset)} {
+      remove_buffers [list $name]
+      break
+    }
+    set offset [expr {$offset + $delay}]
+    incr changes
+    puts [format "added %s, offset foreseen at %+.1f ps" $name $offset]
+  }
+  return [list $changes $nets]
+}
+
 # time the routed layout at both corners
 extract_both_corners [file join $build_dir detailed_route.spef]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# repair setup and hold on the extracted wires
-# Every net that touches a new, resized or moved cell loses its wires and is
-# routed again from fresh guides.
-set before [cell_state]
-global_route -start_incremental
-
-# trim the macros' clock leads on the extracted wires
-# New cells are rerouted with the repaired ones below, and so is every net
-# that a removed buffer joins.
+# trim the clock tree on the extracted wires, a round at a time
+# Each round is routed and extracted before the next one judges it.
 set clock_estimate ""
-set joined_nets {}
-set index 0
-foreach entry [macro_clock_leaves] {
-  lassign $entry inst name leaf
-  set clock_pin [get_pins [get_full_name [get_cells [$inst getName]]]/$name]
-  lassign [driver_arrival $inst $macro_clock_pins] driver_mean
-  set aim [expr {$driver_mean - $macro_clock_lead}]
-  set miss [macro_miss $clock_pin $aim]
-  if {abs($miss) > $routed_clock_tolerance} {
-    set delays [llength [macro_delays $leaf]]
-    if {$miss > 0} {
-      unpad_macro_clock $leaf $clock_pin $aim
-      if {[llength [macro_delays $leaf]] < $delays} {
-        lappend joined_nets [[$leaf findITerm A] getNet]
-      }
-    } else {
-      pad_macro_clock $leaf $clock_pin $aim trim_$index
-    }
-    puts [format "%s/%s: lead %+.1f ps, trimmed to %+.1f ps" [$inst getName] $name \
-      [expr {$macro_clock_lead - $miss}] [expr {$macro_clock_lead - [macro_miss $clock_pin $aim]}]]
-  }
-  incr index
-}
-
-# trim the aclk balance on the extracted wires
-# A late aclk loses delay buffers at its port, each worth its own delay on the
-# extracted wires, and an early one gains them.
-set offset [expr {[register_arrival $register_clock] - [register_arrival $core_clock]}]
-puts [format "clock means: offset of %s against %s %+.1f ps" $register_clock $core_clock $offset]
-set chain [port_delays $register_clock]
-while {$offset > $routed_clock_tolerance && [llength $chain] > 1} {
-  set buffer [lindex $chain end]
-  set name [get_full_name [get_cells [$buffer getName]]]
-  set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-  if {abs($offset - $delay) >= abs($offset)} {
+set clock_lifts {}
+set clock_settled {}
+for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
+  puts "clock trim round $round"
+  set before [cell_state]
+  global_route -start_incremental
+  lassign [trim_macro_leads $round] macro_changes macro_nets
+  lassign [trim_clock_offset] offset_changes offset_nets
+  if {$macro_changes + $offset_changes == 0} {
+    global_route -end_incremental
     break
   }
-  set load [lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-  remove_buffers [list $name]
-  lappend joined_nets [$load getNet]
-  set offset [expr {$offset - $delay}]
-  set chain [lrange $chain 0 end-1]
-  puts [format "removed %s, offset foreseen at %+.1f ps" $name $offset]
-}
-while {$offset < -$routed_clock_tolerance} {
-  set buffer [insert_buffer -net [[port_net $register_clock] getName] -buffer_cell $clock_delay_buffer \
-    -buffer_name ${register_clock}_delay -net_name ${register_clock}_delay -location [port_location $register_clock]]
-  set name [get_full_name $buffer]
-  set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-  if {abs($offset + $delay) >= abs($offset)} {
-    remove_buffers [list $name]
-    break
-  }
-  set offset [expr {$offset + $delay}]
-  puts [format "added %s, offset foreseen at %+.1f ps" $name $offset]
+  reroute_changes $before [concat $macro_nets $offset_nets] trim_drc.rpt
+  extract_both_corners [file join $build_dir trim.spef]
 }
 
 # repair setup and hold on the trimmed tree
+set before [cell_state]
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-set after [cell_state]
-set touched {}
-dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    puts "removed $name"
-  }
-}
-foreach net $joined_nets {
-  dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "rerouting [dict size $touched] nets of [expr {[dict size $after] - [dict size $before]}] new and\
-  the changed cells"
-global_route -end_incremental
-detailed_route -output_drc [report_path finish_drc.rpt] \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $signal_top_layer -verbose 1
+reroute_changes $before {} finish_drc.rpt
 
 # fill the rows
 filler_placement $fill_cells

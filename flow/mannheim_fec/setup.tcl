@@ -137,10 +137,12 @@ set macro_clock_disturbance 3
 set macro_delay_buffer BUFx2_ASAP7_75t_L
 
 # After detailed routing the leads and the aclk balance are trimmed on the
-# extracted wires where they stray more than 15 ps from their aims. The wire
-# estimates before routing price the long clk trunks about 35 ps slower than
-# they extract and the short aclk tree about 5 ps slower.
+# extracted wires where they stray more than 15 ps from their aims, in up to
+# three rounds of routing and extraction. The wire estimates before routing
+# price the long clk trunks about 35 ps slower than they extract and the short
+# aclk tree about 5 ps slower.
 set routed_clock_tolerance 15
+set clock_trim_rounds 3
 
 # aclk is delayed at its port until its registers' mean arrival meets clk's.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
