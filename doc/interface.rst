@@ -245,6 +245,7 @@ errors than it can correct may be miscorrected, a later pass can flip those bits
 flips counts. You can rely on these relations at any time when no decode is in flight:
 
 - FAILED is at most DECODES;
+- CORRECTED is at least DECODES minus FAILED, since every accepted result flips one to three bits;
 - CORRECTED is at most three times the difference DECODES minus FAILED;
 - a single error whose two codewords hold no other error adds nothing to FAILED.
 

@@ -556,17 +556,29 @@ module mannheim_fec_tb;
   endfunction
 
   // Whether every error is alone in both of its codewords
+  // That holds when no codeword, column r of B[b-1] with row r of B[b], holds two errors. The columns are
+  // tracked as bit vectors to keep the check fast on dense segments.
   function automatic bit errors_isolated();
+    logic [255:0] row;
+    logic [255:0] columns_hit;
+    logic [255:0] columns_twice;
+    logic [255:0] previous_columns_hit;
+    previous_columns_hit = '0;
     for (int b = 0; b < segment_blocks; b++) begin
+      columns_hit = '0;
+      columns_twice = '0;
       for (int r = 0; r < m; r++) begin
-        if (error_rows[b][r] != 0) begin
-          for (int c = 0; c < m; c++) begin
-            if (error_rows[b][r][c] && (codeword_errors(b, r) != 1 || codeword_errors(b + 1, c) != 1)) begin
-              return 1'b0;
-            end
-          end
+        row = error_rows[b][r];
+        if ((row & (row - 256'd1)) != 0 || (row != 0 && previous_columns_hit[r])) begin
+          return 1'b0;
         end
+        columns_twice |= columns_hit & row;
+        columns_hit |= row;
       end
+      if (columns_twice != 0) begin
+        return 1'b0;
+      end
+      previous_columns_hit = columns_hit;
     end
     return 1'b1;
   endfunction
@@ -1582,6 +1594,17 @@ module mannheim_fec_tb;
       end else if (corrected > 3 * (decodes - failed)) begin
         fail("CORRECTED exceeds three times DECODES minus FAILED");
       end
+
+      // Every accepted result flips one to three bits, so with no decode in flight CORRECTED is at least
+      // DECODES minus FAILED. FAILED and CORRECTED are read again after DECODES has been seen to stand still.
+      if (again == decodes) begin
+        axi_read(ADDRESS_FAILED, failed);
+        axi_read(ADDRESS_CORRECTED, corrected);
+        if (corrected < decodes - failed) begin
+          fail($sformatf("CORRECTED %0d is below DECODES minus FAILED (%0d), so an accepted result flipped no bit",
+                         corrected, decodes - failed));
+        end
+      end
     end
   endtask
 
@@ -1775,6 +1798,31 @@ module mannheim_fec_tb;
     wait_cycles(20);
     check_block_counters();
     check_counters(1'b1, errors_in_blocks(8, blocks - 6), payload_mismatches == 0);
+
+    // Start a dense segment of single errors from a fresh core reset
+    transmit_withdraw = 1'b1;
+    core_reset(4);
+    @(posedge clk);
+    transmit_withdraw = 1'b0;
+    wait_ready();
+    blocks = 14;
+    new_segment(blocks, 32'h51a9e0e5);
+    add_isolated_errors(0, blocks - 1, 64, 0, m - 1);
+    start_traffic(blocks);
+
+    // Reset for a single edge in cycle 121 of T(3), while the strip of B[2] is read
+    wait (phase == PHASE_RUN && period_index == 3 && cycle - period_first_cycle + 1 == 121);
+    $display("bench: one-edge core reset in cycle 121 of T(3), word %0d of B[3]", words_taken);
+    core_reset(1);
+    @(posedge clk);
+    wait (phase == PHASE_RUN);
+    if (block_source[0] != 4) begin
+      fail($sformatf("B[0] after the one-edge core reset is transmitted block %0d, expected 4", block_source[0]));
+    end
+    wait_blocks_out(blocks - 4 - 5, (blocks - 4) * period + 2000);
+    wait_cycles(20);
+    check_block_counters();
+    check_counters(1'b1, errors_in_blocks(4, blocks - 6), payload_mismatches == 0);
   endtask
 
   task automatic test_axi_reset();
