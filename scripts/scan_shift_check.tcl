@@ -6,7 +6,9 @@ foreach liberty $::env(LIBERTY) {
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 
-# Follow a net through buffers and inverters to the scan inputs and output ports that it reaches
+# Follow a net through buffers and inverters to the scan inputs and scan outputs that it reaches
+# After timing repair a flip-flop's output can share a buffer between its functional load, such as an output
+# port, and the next scan input, so only scan outputs end a chain.
 proc scan_loads {net inversions} {
   set loads {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -21,7 +23,9 @@ proc scan_loads {net inversions} {
     }
   }
   foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
-    lappend loads [list port $port $inversions]
+    if {[string match scan_out* [get_full_name $port]]} {
+      lappend loads [list port $port $inversions]
+    }
   }
   return $loads
 }
