@@ -39,8 +39,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Join M6 to the mesh through the M9 straps, since M6 and M8 both run east to
 # west. The grid generator then warns of unrepaired M6 channels between the M8
 # straps, which is expected. The stacked vias get a wider cut pitch than the
-# generator's own, to meet the cut spacing of V6 to V8.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
+# generator's own, to meet the cut spacing of V6 to V8, and two columns at most,
+# which keep their M7 pads within the 640 nm width of M7.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # reach macro supply pins
