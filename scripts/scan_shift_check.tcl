@@ -16,9 +16,9 @@ proc scan_loads {net inversions} {
     set master [get_property $cell ref_name]
     if {[string match SDF* $master] && [get_property $pin lib_pin_name] eq "SI"} {
       lappend loads [list flop $cell $inversions]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set output [get_pins -of_objects $cell -filter "direction == output"]
-      set inverted [expr {$inversions + [string match INV* $master]}]
+      set inverted [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]
       lappend loads {*}[scan_loads [get_nets -of_objects $output] $inverted]
     }
   }
