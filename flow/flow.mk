@@ -73,11 +73,11 @@ check-floorplan: $(PLACED_DEF)
 # PICTURE_DEF=build/routed.def PICTURE=doc/layout.png.
 PICTURE_DEF ?= $(PLACED_DEF)
 PICTURE ?= doc/floorplan.png
-PICTURE_WIDTH = 1000
+PICTURE_WIDTH = 800
 floorplan-picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) DEF=$(PICTURE_DEF) IMAGE=$(BUILD)/floorplan_full.png \
 	  openroad -no_init -no_splash -exit scripts/floorplan_picture.tcl
-	magick $(BUILD)/floorplan_full.png -resize $(PICTURE_WIDTH)x $(PICTURE)
+	magick $(BUILD)/floorplan_full.png -resize $(PICTURE_WIDTH)x -colors 64 $(PICTURE)
 
 # Clock tree, the macros' taps and the aclk balance
 CTS_DEF = $(BUILD)/cts.def
