@@ -128,3 +128,126 @@ so they are estimates. Sign-off's timing was not run on this database.
 The two clock misses are listed in ``signoff/pending``. Without the SPEF the same check estimates the wires
 from placement and reports 14 macros outside the window, which is why it must be given the extracted
 parasitics of a routed layout.
+
+
+Clock trim on the extracted wires
+---------------------------------
+
+The clock-tree misses of ``route-2`` came from the wire estimates that the tree is built on. Before routing
+they price the long clk trunks about 35 ps slower than they extract and the short aclk tree about 5 ps
+slower, so an aclk balanced at placement arrives late once routed. Data bank 0, at the south-west end of its
+branch, was left on the level-4 net with a 40 um wire to its leaf buffer, because the placement estimate
+judged the lift onto the level-3 net slower than that wire.
+
+The last stage now trims the tree on the extracted wires before the post-route repair, in up to three
+rounds, each rerouted and extracted before the next one is judged. A late aclk loses delay buffers at its
+port, a late macro pin loses a delay buffer or has its leaf buffer lifted one level beside its old driver, and
+an early pin gains a delay buffer. A lift that leaves the pin further from its aim is taken back in the next
+round. Run ``route-3`` repeated ``route-2`` with this stage (flow of commit f99fc8f):
+
+::
+
+    clock trim round 1
+    g_data_bank\[0\].u_bank.u_macro/clk: lead +12.1 ps, leaf buffer lifted onto clknet_3_0_0_clk
+    clock means: offset of aclk against clk +32.6 ps
+    removed aclk_delay35904, offset foreseen at +3.4 ps
+    clock trim round 2
+    clock means: offset of aclk against clk +7.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (clock-tree check on the routed DEF and its SPEF)
+     - route-2
+     - route-3
+   * - aclk offset against clk
+     - +33.0 ps (miss)
+     - +7.4 ps
+   * - data bank 0 lead
+     - +12.2 ps (miss)
+     - +36.4 ps
+   * - macro leads, all 24
+     - +12.2 to +54.0 ps
+     - +35.4 to +59.9 ps
+   * - clk insertion mean, skew
+     - 353.8 ps, 73.8 ps
+     - 354.1 ps, 73.3 ps
+   * - flow setup WNS (SS), hold WNS
+     - +23.4 ps, +12.6 ps
+     - +22.6 ps, +13.7 ps
+
+On ``route-3`` the project's checks gave a PASS for the clock tree, the Vt mix (SLVT 4.0% of 144,790 cells),
+the hold buffers (2,240 buffers, 0.89% of cell area), the B0 exposure (no endpoint under 5 ps of hold, worst
+14.0 ps with the constraints read as after the tree; 164 of 148,961 data nets above 100 ps; 0.11% of
+instances) and the four-state simulations of the RTL and of the routed netlist. The scan shift check failed
+on the routed netlist at first, because its trace stopped where timing repair had put a strong clock
+inverter (CKINVDCx20) on a scan path, and where one buffer drives both an output port and the next scan
+input. With the trace mended (commits a13a563 and d3c9e56) all 16 chains shift with 0 bits wrong.
+
+
+Grid vias within the M7 width rule
+----------------------------------
+
+The whole sign-off run ``signoff-1`` on ``route-2`` found 172 markers of the deck's rule M7.W.2 (a
+horizontal M7 shape at most 640 nm wide) on the stacked vias between the M6 straps and the M9 mesh. Their
+four-column V6 arrays of 288 nm cuts left 1,392 nm M7 pads. The connection now takes two columns at most,
+628 nm wide (commit 7752294). Run ``route-4`` is the A0 database: the frozen RTL of f3d00f2 with this grid,
+through every stage from synthesis.
+
+::
+
+    global route        overflow 3 tracks on 3 gcell edges, 0 edges short of tracks
+    clock trim round 1  offset of aclk against clk +21.4 ps; removed aclk_delay35796
+    clock trim round 2  offset of aclk against clk -4.1 ps
+    routed setup (SS)   worst slack +14.70 ps, TNS 0 (flow's extraction)
+    routed hold         worst slack +12.71 ps
+    detailed route      0 violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of route-4
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - time (s)
+   * - placement
+     - +41.5 / 0
+     - \-
+     - 66
+   * - clock tree, then repair
+     - -13.1 / -344, then +9.8 / 0
+     - -40.9, then +10.2
+     - 114 and 77
+   * - global route
+     - +2.8 / 0
+     - -2.7
+     - 44
+   * - detailed route
+     - +14.4 / 0
+     - -2.8
+     - 91
+   * - clock trim, post-route repair, fill
+     - +14.7 / 0
+     - +12.7
+     - 87
+
+These are the flow's own figures from its extraction and rest on the macros' typical-only views, so they are
+estimates. The different grid moved the placement, and with it the whole tree: clk's mean insertion is
+391.6 ps and aclk's 387.4 ps (offset -4.2 ps), and no macro lead needed a trim.
+
+
+Port buffers, tried once
+------------------------
+
+The whole run on ``route-4`` found 21 ports that meet logic with no buffer between, since the flow buffers no
+port. Run ``route-5`` took the flow of ``route-4`` with every port buffered before global placement (177 input
+and 184 output buffers, and one on ``scan_en`` by hand) and with slew repaired again on the extracted wires.
+Placement came out at +8.9 ps against +41.5 ps, the loss lying on the reset paths from ``rst_n``, and the
+routed database at +11.2 ps of setup and +14.7 ps of hold by the flow's extraction, with 3 tracks of global
+route overflow on 3 gcell edges. Its sign-off timing was started and stopped unfinished, so the change is
+not in the flow.
+
+The slew repair after routing found 1 violation where sign-off finds 220 pins. The pins lie on the buffer
+tree of ``scan_en``, which the flow's functional constraints hold at 0, so the flow's timer gives that net
+no slew at all and never repairs it. The flow must time ``scan_en`` as a free input, as sign-off's modes
+then hold it by case analysis.
