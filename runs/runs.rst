@@ -89,3 +89,57 @@ does not give the figure.
      - 0
      - 20,375 (144,705 cells)
      - routing.rst
+   * - signoff-1
+     - route-2's database, configuration of 76edc8d
+     - whole sign-off run, stopped after two hours
+     - +38.5 (sign-off)
+     - 0
+     - +7.0 (sign-off, FF)
+     - \-
+     - 172 (M7.W.2)
+     - \-
+     - signoff.rst
+   * - route-3
+     - f3d00f2, flow of f99fc8f (clock trim after routing)
+     - routed, filled, GDS
+     - +22.6 (flow)
+     - 0 (flow)
+     - +13.7 (flow)
+     - 3 edges, 3 tracks
+     - 0
+     - 20,381 (144,790 cells)
+     - routing.rst
+   * - route-4 (A0)
+     - f3d00f2, flow of 7752294 (grid vias)
+     - routed, filled, GDS
+     - +14.7 (flow)
+     - 0 (flow)
+     - +12.7 (flow)
+     - 3 edges, 3 tracks
+     - 0 (router)
+     - 20,296 (144,622 cells)
+     - routing.rst
+   * - signoff-2
+     - route-4's database, configuration of 3691760
+     - whole sign-off run (``make signoff``)
+     - +35.0 (sign-off)
+     - 0
+     - +12.5 (sign-off, FF)
+     - \-
+     - 0
+     - \-
+     - signoff.rst
+   * - route-5
+     - route-4's flow with port buffers and slew repair after routing (not committed)
+     - routed, filled, GDS; sign-off timing stopped unfinished
+     - +11.2 (flow)
+     - 0 (flow)
+     - +14.7 (flow)
+     - 3 edges, 3 tracks
+     - 0 (router)
+     - \-
+     - routing.rst
+
+The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
+placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the
+checks and the documents.

@@ -1,0 +1,172 @@
+Whole sign-off runs
+===================
+
+A whole run of ``signoff run signoff/mannheim_fec.toml`` judges the routed database, its GDS and the
+synthesized netlist named under ``[files]``, together with the RTL and the testbench.
+
+First whole run on route-2
+--------------------------
+
+Run ``signoff-1`` took the database of ``route-2`` (the RTL of f3d00f2, flow of 4be7fd6) with the
+configuration of 76edc8d and six cores. It was stopped after two hours, once every check that could change
+the A0 database had reported, to free the machine for the A0 run. Power, IR drop and the timing audits
+(clocks, electrical, sdc, constrained, exceptions) had not finished, and macros, routing, goals, faults and
+record had not started.
+
+::
+
+    FAIL  structure    5 of 7 items passed, 162 s
+            fail constant_output: 4 constant outputs not listed under [[allow]] what = "constant_output":
+                 s_axi_bresp[0], s_axi_bresp[1], s_axi_rresp[0], s_axi_rresp[1]
+            fail unread_input: 37 unread inputs not listed under [[allow]] what = "unread_input": ...
+    PASS  coverage     3 of 3 items passed, 365 s
+            pass lines: 99.814 % (at least 90), 1611 of 1614 covered
+            pass branches: 99.253 % (at least 90), 664 of 669 covered
+    FAIL  gatesim      0 of 24 items passed, 1191 s
+            fail synth/test=workload: fails from seed3, ones: BENCH FAIL at cycle 1: out_valid high in T(0)
+                 before B[0] may leave
+    PASS  mutants      2 of 2 items passed, 2890 s
+    FAIL  drc          3 of 4 items passed, 4520 s
+            fail rule/M7.W.2: 172 of 'Max. horizontal width of M7 : 640nm' at (284.96, 229.47) ...
+    PASS  slack        36 of 36 items passed, 5319 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+     - fix
+   * - structure
+     - the AXI responses are always OKAY, and the byte offset, the unused write data bits and three write
+       strobes are never read, all as the interface specifies
+     - listed under ``[[allow]]`` with the interface's reasons (commit 4b7a8e9)
+   * - gatesim
+     - every run failed from random starts at cycle 1, because the testbench judged ``out_valid`` before the
+       first reset edge
+     - the check waits for the first reset edge (commit 9d0c9cc); all 12 runs then passed on the synthesized
+       netlist from all ones and from seeds 2 and 3
+   * - drc
+     - the M7 pads of the four-column via stacks from M6 to M9 were 1,392 nm wide
+     - two columns at most, 628 nm (commit 7752294)
+
+Every other check that finished passed: lock, size (115,220 cells, buffers and ties aside, of at most
+150,000), design, bench, coverage, equiv, rtl (the routed netlist against the RTL), lvs, mutants (27 of 30
+and 18 of 20), parasitics, corners, grid, crossings and placement. The slack of the sign-off timing on this
+database, with the macros' typical-only views (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +38.5 ps
+     - +32.2 ps
+     - +125.0 ps
+     - +20.6 ps
+     - +164.6 ps
+     - +7.0 ps
+   * - shift
+     - +4,527 ps
+     - +32.2 ps
+     - +4,666 ps
+     - +20.6 ps
+     - +4,735 ps
+     - +7.0 ps
+
+
+Whole run on the A0 database
+----------------------------
+
+Run ``signoff-2`` is ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of commit 3691760, whose
+``make gds route`` had built ``route-4`` from synthesis on (flow of 7752294, RTL of f3d00f2), with four cores.
+
+::
+
+    PASS  size         2 of 2 items passed, 96 s
+    PASS  structure    7 of 7 items passed, 140 s
+    PASS  coverage     3 of 3 items passed, 325 s
+    PASS  gatesim      24 of 24 items passed, 1949 s
+    PASS  mutants      2 of 2 items passed, 5280 s
+    FAIL  electrical   8 of 13 items passed, 5901 s
+            fail slew/func/SS: 220 pins over; worst rebuffer128/A 0.286 ns (at most 0.15)
+            fail slew/func/TT: 74 pins over; worst rebuffer128/A 0.1893 ns (at most 0.15)
+            fail slew/shift/SS: 220 pins over; worst rebuffer128/A 0.286 ns (at most 0.15)
+            fail slew/shift/TT: 74 pins over; worst rebuffer128/A 0.1893 ns (at most 0.15)
+            fail port_buffers: 21 ports meet logic with no buffer or pad between: aresetn, in_valid,
+                 s_axi_araddr[10], s_axi_araddr[2], s_axi_araddr[4] and 16 more
+    PASS  slack        36 of 36 items passed, 5923 s
+    PASS  drc          3 of 3 items passed, 6233 s
+    PASS  grid         7 of 7 items passed, 9214 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +35.0 ps
+     - +42.5 ps
+     - +115.4 ps
+     - +21.6 ps
+     - +155.6 ps
+     - +12.5 ps
+   * - shift
+     - +4,479 ps
+     - +42.5 ps
+     - +4,640 ps
+     - +21.6 ps
+     - +4,731 ps
+     - +12.5 ps
+
+The gate simulations now pass from all ones and three random starts on both netlists, the deck finds no
+marker in the judged rules (the M7 width rule included), and the mutant check catches 28 of 30 and 20 of 20.
+
+The slew misses lie on the buffer tree of ``scan_en`` (``rebuffer128`` sits seven inverters below the
+port). The flow reads the functional constraints, which hold ``scan_en`` at 0 by case analysis, so its timer
+puts no transition on that tree and its slew repair passes it over; sign-off judges slew whatever the case
+analysis. The 21 unbuffered ports come from a flow that buffers no port. Both are listed in
+``signoff/pending``, with the fixes that they call for.
+
+The run was stopped after 3 h 25 min, during the timing audit of func at SS. IR drop, clocks, sdc,
+constrained, exceptions, macros, routing, levels, goals, faults and
+record had not reported, so the run gave no verdict and wrote no ``runs/signoff.csv``. Of those, the early
+run on the placed DEF of ``route-4`` passed sdc (23 of 23 items), constrained (19 of 19) and exceptions (3 of
+3), and the router's own check found 0 violations on the routed database. The power check passed; the
+instance table of its workload run adds up to 157 mW of cell power (133 mW internal, 21 mW switching, 3 mW
+leakage) at TT, before the macros' own figures, and rests on their typical-only views, so it is an estimate.
+
+The project's own checks ran on the same database at the same commit just before ``make signoff`` reached
+them, with ``make check-floorplan checks`` and the routed netlist, and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on route-4
+   * - floorplan and scan targets
+     - 18 of 18 passed; utilization 48.1% (cells 20,210 um2, macros 22,004 um2, core 87,845 um2)
+   * - scan shift, all 16 chains
+     - 0 bits wrong; 15 clk chains of 1,503 or 1,504 flip-flops and the aclk chain of 48
+   * - four-state simulation, RTL and routed netlist
+     - no control output unknown after reset
+   * - Vt mix
+     - SLVT 3.6% of 144,622 cells
+   * - hold buffers
+     - 2,149 buffers, 169.9 um2 of 20,296.0 um2, 0.84%
+   * - B0 exposure
+     - no endpoint under 5 ps of hold (worst 12.9 ps), 210 of 148,601 data nets above 100 ps, 0.15% of
+       instances
+   * - clock tree
+     - clk mean insertion 391.6 ps, skew 72.4 ps over 22,572 registers; aclk 387.4 ps, offset -4.2 ps; macro
+       leads +37.9 to +63.1 ps
