@@ -49,6 +49,25 @@ proc open_stage_corners {stage} {
   puts "opened $stage at corners slow and fast"
 }
 
+# Run electrical repair with scan_en free
+# Each mode's constraints hold scan_en constant by case analysis, which leaves its
+# buffer tree with no slew in the timer, so slew repair would never buffer it and
+# port buffering would pass it over. These steps lift the case analysis while they
+# run and put it back after, so that timing repair and every report still see
+# scan_en as the signed-off constraints do.
+proc with_scan_enable_free {body} {
+  set port [get_ports -quiet scan_en]
+  set held [expr {$port ne "" && [info exists ::env(SDC)] && $::env(SDC) ne ""}]
+  if {$held} {
+    unset_case_analysis $port
+  }
+  set status [catch {uplevel 1 $body} result options]
+  if {$held} {
+    set_case_analysis $::scan_enable_value $port
+  }
+  return -options $options $result
+}
+
 # Read the constraints and wire values
 # Port budgets count from the mean clock arrival once the tree is built, which the
 # constraints learn from ::clock_tree_built.

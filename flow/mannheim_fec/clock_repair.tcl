@@ -11,7 +11,9 @@ report_worst_slack -min
 report_tns
 
 # repair slew and load of new nets
-repair_design
+with_scan_enable_free {
+  repair_design
+}
 
 # repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options

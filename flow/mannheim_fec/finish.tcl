@@ -205,9 +205,14 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   extract_both_corners [file join $build_dir trim.spef]
 }
 
-# repair setup and hold on the trimmed tree
+# repair slew, then setup and hold, on the trimmed tree
+# The extracted wires give some long nets more load than the estimates did,
+# so slew is repaired again here.
 set before [cell_state]
 global_route -start_incremental
+with_scan_enable_free {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 reroute_changes $before {} finish_drc.rpt

@@ -12,12 +12,21 @@ if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
 source $rc_file
 set_dont_use $dont_use_cells
 
+# buffer the ports
+# Every data port gets a buffer of its own next to its pin, so that no port
+# meets logic directly; clock ports are left to the clock tree.
+with_scan_enable_free {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+}
+
 # place globally
 global_placement {*}$timing_driven -density $place_density
 
 # repair slew, load and fanout
 estimate_parasitics -placement
-repair_design
+with_scan_enable_free {
+  repair_design
+}
 
 # repair setup on the port paths
 # The input ports leave 35% (deinterleaver link) and 50% (rst_n) of the period

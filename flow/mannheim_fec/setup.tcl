@@ -110,9 +110,12 @@ set scan_chains_core 15
 set scan_core_clock clk
 set scan_register_clock aclk
 set scan_westward_weight 2.0
+# The flow times the functional mode, whose constraints hold scan_en at 0.
+set scan_enable_value 0
 
 # placement
 set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_R
 
 # clock tree
 # Clock wires are priced as M5, which carries the trunks; the platform's
