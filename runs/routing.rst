@@ -251,3 +251,55 @@ The slew repair after routing found 1 violation where sign-off finds 220 pins. T
 tree of ``scan_en``, which the flow's functional constraints hold at 0, so the flow's timer gives that net
 no slew at all and never repairs it. The flow must time ``scan_en`` as a free input, as sign-off's modes
 then hold it by case analysis.
+
+
+Scan enable and port buffers in the flow (route-6)
+--------------------------------------------------
+
+Run ``route-6`` is the flow of commit 3909bb0, built by ``make gds route TOOL_THREADS=8`` from the netlist of
+the frozen RTL. Port buffering before global placement and each slew repair (after placement, after the
+clock tree and on the extracted wires after the clock trim) now run with the case analysis on ``scan_en``
+lifted and put back after, so the scan-enable tree gets slew repair and a port buffer while timing repair
+still sees ``scan_en`` as the signed-off constraints do. The earlier attempt lifted the case analysis for the
+whole stage: the placement's setup repair then chased the ``scan_en`` paths (-9.5 ps, 4,589 buffers) and it
+was dropped before routing.
+
+``buffer_ports`` put 178 BUFx4 buffers on the inputs, ``scan_en`` among them, and 184 on the outputs.
+Placement came out at +38.5 ps of setup. The routed database gives, by the flow's extraction (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-4
+     - route-6
+   * - setup WNS at SS / TNS (ps)
+     - +14.7 / 0
+     - +18.9 / 0
+   * - hold WNS (ps)
+     - +12.7
+     - +14.9
+   * - router violations after the last repair
+     - 0
+     - 0
+   * - global route overflow
+     - 3 tracks on 3 edges
+     - 4 tracks on 4 edges
+   * - pins over 150 ps at SS with ``scan_en`` free
+     - 232, worst 288.6 ps
+     - 0, worst 147.6 ps
+   * - clk mean insertion, skew (ps)
+     - 391.6, 72.4
+     - 353.2, 77.8
+   * - aclk offset against clk (ps)
+     - -4.2
+     - -1.7
+   * - macro leads on their drivers (ps)
+     - +37.9 to +63.1
+     - +35.4 to +57.2
+
+The slew row comes from a short timer session on the routed database and its extraction, with the
+functional constraints read and the case analysis on ``scan_en`` then lifted; it is a probe and not part of
+the flow or the checks. On ``route-4`` it finds the same pins as sign-off did (sign-off counts 220 pins and
+a worst of 286 ps). The clock rows are the project's clock-tree check on ``route-6``.
+

@@ -139,6 +139,16 @@ does not give the figure.
      - 0 (router)
      - \-
      - routing.rst
+   * - route-6
+     - flow of 3909bb0 (port buffers, slew repair with ``scan_en`` free), 8 threads
+     - routed, filled, GDS (A0 database)
+     - +18.9 (flow)
+     - 0 (flow)
+     - +14.9 (flow)
+     - 4 edges, 4 tracks
+     - 0 (router)
+     - 20,496
+     - routing.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the
