@@ -18,6 +18,23 @@ set_dont_use $dont_use_cells
 with_scan_enable_free {
   buffer_ports -inputs -outputs -buffer_cell $port_buffer
 }
+# Timing repair removes buffers that it finds slow, which took the buffer of
+# in_valid in run route-6, so the port buffers are kept out of its reach.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers kept from repair: $port_buffers"
 
 # place globally
 global_placement {*}$timing_driven -density $place_density
