@@ -303,3 +303,12 @@ functional constraints read and the case analysis on ``scan_en`` then lifted; it
 the flow or the checks. On ``route-4`` it finds the same pins as sign-off did (sign-off counts 220 pins and
 a worst of 286 ps). The clock rows are the project's clock-tree check on ``route-6``.
 
+The whole sign-off run on ``route-6`` (``signoff-3``, in signoff.rst) found one port still unbuffered,
+``in_valid``: setup repair after placement had removed its buffer, as it removes buffers that it finds slow,
+and the deinterleaver link leaves only 35% of the period inside the block. Commit 90076e0 marks the 362 port
+buffers do-not-touch once they are inserted. Run ``route-7`` is that flow at 8 threads: every port meets one
+buffer, and the flow's extraction gives setup +0.7 ps, now on the path from ``in_valid`` through its buffer
+(route-6: +18.9 ps elsewhere), hold +12.9 ps, 0 router violations and 5 tracks of overflow on 5 gcell edges;
+the slew probe finds no pin over 150 ps (worst 147.8 ps). Standard-cell area is 20,461 um2. It has not been
+through a whole sign-off run.
+

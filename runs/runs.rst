@@ -149,6 +149,26 @@ does not give the figure.
      - 0 (router)
      - 20,496
      - routing.rst
+   * - signoff-3
+     - route-6's database, configuration of 3909bb0
+     - whole sign-off run to its verdict (``make signoff``), SIGNOFF FAIL
+     - +31.6 (sign-off)
+     - 0
+     - +12.7 (sign-off, FF)
+     - \-
+     - 0
+     - 20,327
+     - signoff.rst
+   * - route-7
+     - flow of 90076e0 (port buffers kept from repair), 8 threads
+     - routed, filled, GDS
+     - +0.7 (flow)
+     - 0 (flow)
+     - +12.9 (flow)
+     - 5 edges, 5 tracks
+     - 0 (router)
+     - 20,461
+     - routing.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the

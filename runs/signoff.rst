@@ -170,3 +170,124 @@ them, with ``make check-floorplan checks`` and the routed netlist, and all passe
    * - clock tree
      - clk mean insertion 391.6 ps, skew 72.4 ps over 22,572 registers; aclk 387.4 ps, offset -4.2 ps; macro
        leads +37.9 to +63.1 ps
+
+
+Whole run to its end on route-6
+-------------------------------
+
+Run ``signoff-3`` is ``make signoff TOOL_THREADS=8 SIGNOFF_OPTIONS="--record -j 12"`` in a fresh clone of
+commit 3909bb0, whose ``make gds route`` built ``route-6`` from the netlist of the frozen RTL (its routed DEF
+is byte for byte that of ``route-6``). The sign-off command ran to its verdict in 3 h 34 min and wrote
+``runs/signoff.csv``, which is committed as the command wrote it.
+
+::
+
+    PASS  size         2 of 2 items passed, 118 s
+    PASS  coverage     3 of 3 items passed, 316 s
+    PASS  mutants      2 of 2 items passed, 667 s
+    PASS  gatesim      24 of 24 items passed, 864 s
+    PASS  drc          3 of 3 items passed, 2607 s
+    PASS  power        4 of 4 items passed, 6661 s
+    FAIL  electrical   12 of 14 items passed, 7478 s
+            fail pending/slew/*: nothing fails under the pending row mannheim_fec:electrical:slew/*: remove the row
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: in_valid [open: ...]
+    PASS  slack        36 of 36 items passed, 7504 s
+    PASS  sdc          23 of 23 items passed, 11403 s
+    PASS  macros       11 of 11 items passed, 11722 s
+    FAIL  ir           0 of 2 items passed, 11723 s
+            fail drop/VDD: 6.4334 % (at most 3), 45 mV at g_syndrome_bank[4].u_bank.u_macro (176.008, 165.6)
+            fail drop/VSS: 5.4343 % (at most 3), 38 mV at g_syndrome_bank[9].u_bank.u_macro (337.952, 165.6)
+    PASS  routing      5 of 5 items passed, 12836 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row mannheim_fec:record: remove the row
+    SIGNOFF FAIL mannheim_fec (not signed off): 25 passed; failed: ir, electrical, record; open: goals;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+The verdict is SIGNOFF FAIL. By class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - finding
+     - state
+   * - electrical
+     - the slew misses of ``signoff-2`` are gone (worst 144.9 ps at SS, none over 150 ps), which leaves the
+       pending row stale; ``in_valid`` still meets logic directly, because setup repair removed its buffer
+     - the slew row is removed; the port buffers are kept from repair by commit 90076e0 (``route-7``), not
+       yet through a whole run; listed in ``signoff/pending``
+   * - ir
+     - static drop 6.43% on VDD and 5.43% on VSS against 3%, at the syndrome macros' supply nodes and the
+       cells between the syndrome pairs; the average drop is 0.7%
+     - open, listed in ``signoff/pending``; the grid must feed the syndrome row more strongly
+   * - record
+     - the row that asked for this record was still pending once the record was written
+     - the row is removed
+   * - goals (open)
+     - the latency of 10.08 block periods in the stalls run
+     - the limit misstates the requirement; listed in ``signoff/pending`` since f3d00f2
+
+Every other check passed: lock, size (115,220 cells, buffers and ties aside), design, bench (16 of 16),
+structure, coverage (99.8% of lines, 99.3% of branches), placement, equiv, mutants (28 of 30 and 20 of 20),
+gatesim (24 of 24), crossings, lvs, rtl, drc (0 markers in the judged rules on 185 of 925 windows), grid,
+power, parasitics, slack (36 of 36), corners, clocks (16 of 16), sdc (23 of 23), constrained (19 of 19),
+exceptions (3 of 3), macros (11 of 11) and routing (0 opens, 0 shorts and 0 rule violations on 150,281
+signal nets). Antenna, levels, faults, frozen and rebuilt were not applicable.
+
+The slack of the sign-off timing, with the macros' typical-only views (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +31.6 ps
+     - +45.5 ps
+     - +126.5 ps
+     - +24.1 ps
+     - +162.8 ps
+     - +12.7 ps
+   * - shift
+     - +4,548 ps
+     - +45.5 ps
+     - +4,678 ps
+     - +24.1 ps
+     - +4,738 ps
+     - +12.7 ps
+
+Power on the workload run at TT is 210 mW, of which the report gives 153.4 mW to the macros by their
+Liberty, 12.3 mW to the clock tree, 29.6 mW to registers and 14.7 mW to logic. It rests on the macros'
+typical-only views, so it is an estimate, as is the IR drop.
+
+After the sign-off command, ``make signoff`` ran the project's own checks on the same database with the
+routed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on route-6
+   * - floorplan and scan targets
+     - all passed; utilization 48.0% (cells 20,132 um2, macros 22,004 um2, core 87,845 um2)
+   * - scan shift, all 16 chains
+     - PASS, 0 bits wrong; 15 clk chains of 1,503 or 1,504 flip-flops and the aclk chain of 48
+   * - four-state simulation, RTL and routed netlist
+     - PASS, no control output unknown after reset
+   * - Vt mix
+     - PASS, SLVT 3.9% of 145,077 cells
+   * - hold buffers
+     - PASS, 2,146 buffers, 172.8 um2 of 20,326.9 um2, 0.85%
+   * - B0 exposure
+     - PASS, no endpoint under 5 ps of hold (worst 15.0 ps), 261 of 149,252 data nets above 100 ps, 0.18% of
+       instances
+   * - clock tree
+     - PASS, clk mean insertion 353.2 ps, skew 77.8 ps over 22,572 registers; aclk 351.5 ps, offset -1.7 ps;
+       macro leads +35.4 to +57.2 ps
+
