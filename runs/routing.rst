@@ -309,6 +309,40 @@ and the deinterleaver link leaves only 35% of the period inside the block. Commi
 buffers do-not-touch once they are inserted. Run ``route-7`` is that flow at 8 threads: every port meets one
 buffer, and the flow's extraction gives setup +0.7 ps, now on the path from ``in_valid`` through its buffer
 (route-6: +18.9 ps elsewhere), hold +12.9 ps, 0 router violations and 5 tracks of overflow on 5 gcell edges;
-the slew probe finds no pin over 150 ps (worst 147.8 ps). Standard-cell area is 20,461 um2. It has not been
-through a whole sign-off run.
+the slew probe finds no pin over 150 ps (worst 147.8 ps). Standard-cell area is 20,461 um2.
+
+Run ``signoff-4`` judged ``route-7`` with ``signoff run --only electrical,slack`` (configuration of 90076e0,
+four cores, its own output folder), so it is no sign-off. Its port_buffers and slew items all pass: no port
+meets logic directly, and the worst slew is 149.2 ps at SS, on the clock pin of data bank 0. Its two
+failing items are the pending rows for slew and port buffers, which nothing fails under any more; both rows
+are removed. Slack (estimates, typical-only macro views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +12.9 ps
+     - +26.5 ps
+     - +101.6 ps
+     - +15.4 ps
+     - +148.6 ps
+     - +8.0 ps
+   * - shift
+     - +4,520 ps
+     - +26.5 ps
+     - +4,668 ps
+     - +15.4 ps
+     - +4,737 ps
+     - +8.0 ps
+
+Against ``route-6`` the port buffer costs the ``in_valid`` path setup (+31.6 ps to +12.9 ps at SS) and the
+different placement costs hold at FF (+12.7 ps to +8.0 ps). ``route-7`` has not been through a whole
+sign-off run, so its IR drop, layout and audit checks are not judged.
 

@@ -169,6 +169,16 @@ does not give the figure.
      - 0 (router)
      - 20,461
      - routing.rst
+   * - signoff-4
+     - route-7's database, configuration of 90076e0
+     - ``--only electrical,slack`` (no sign-off)
+     - +12.9 (sign-off)
+     - 0
+     - +8.0 (sign-off, FF)
+     - \-
+     - \-
+     - \-
+     - routing.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the

@@ -215,8 +215,8 @@ The verdict is SIGNOFF FAIL. By class:
    * - electrical
      - the slew misses of ``signoff-2`` are gone (worst 144.9 ps at SS, none over 150 ps), which leaves the
        pending row stale; ``in_valid`` still meets logic directly, because setup repair removed its buffer
-     - the slew row is removed; the port buffers are kept from repair by commit 90076e0 (``route-7``), not
-       yet through a whole run; listed in ``signoff/pending``
+     - the slew row is removed; the port buffers are kept from repair by commit 90076e0, and ``route-7``
+       passes electrical in ``signoff-4`` (routing.rst), so the port row is removed too
    * - ir
      - static drop 6.43% on VDD and 5.43% on VSS against 3%, at the syndrome macros' supply nodes and the
        cells between the syndrome pairs; the average drop is 0.7%
