@@ -69,7 +69,13 @@ top_layer = "M7"
 figure = "bench_input_rate_pct"
 min = 100
 
-# first word in to last payload word out, in block periods
+# first word in to last payload word out, in block periods, over every run
+# whose client takes each output word as it is offered (out_ready held high)
 [[goal]]
-figure = "bench_max_block_latency_periods"
+figure = "bench_max_ready_latency_periods"
 max = 8
+
+# outline fixed at RTL freeze: 368.4 x 245.6 um, 3:2 at 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 90480
