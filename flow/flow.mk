@@ -63,14 +63,14 @@ $(BUILD)/placed.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(BUILD)/place.sha
 	$(call flow_stage,place)
 
 # Floorplan and scan targets of the placed design
-.PHONY: check-floorplan floorplan-picture
+.PHONY: check-floorplan floorplan-picture unit-picture ir-picture
 check-floorplan: $(PLACED_DEF)
 	BUILD=$(BUILD) DEF=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Layout picture for the documents, of the placed design unless PICTURE_DEF names another stage
 # The viewer draws cells only at four pixels a micron or more, so the picture is drawn at that scale and
 # then reduced to the width that the documents take. The routed picture is made with
-# PICTURE_DEF=build/routed.def PICTURE=doc/layout.png.
+# PICTURE_DEF=build/routed.def PICTURE=doc/layout_routed.png.
 PICTURE_DEF ?= $(PLACED_DEF)
 PICTURE ?= doc/floorplan.png
 PICTURE_WIDTH = 800
@@ -78,6 +78,24 @@ floorplan-picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) DEF=$(PICTURE_DEF) IMAGE=$(BUILD)/floorplan_full.png \
 	  openroad -no_init -no_splash -exit scripts/floorplan_picture.tcl
 	magick $(BUILD)/floorplan_full.png -resize $(PICTURE_WIDTH)x -colors 64 $(PICTURE)
+
+# Picture of the standard cells by unit, of the routed design unless UNIT_PICTURE_DEF names another
+# Unnamed cells take the unit of their neighbours on the nets. UNIT_PICTURE_RUN names the run in the
+# picture's title.
+UNIT_PICTURE_DEF ?= $(ROUTED_DEF)
+UNIT_PICTURE ?= doc/layout.png
+UNIT_PICTURE_RUN ?= $(notdir $(abspath $(BUILD)))
+unit-picture: $(UNIT_PICTURE_DEF) scripts/unit_picture.py scripts/raster.py
+	OPENBLAS_NUM_THREADS=4 python3 scripts/unit_picture.py --def $(UNIT_PICTURE_DEF) --lef $(GDS_LEFS) \
+	  --title "$(UNIT_PICTURE_RUN), standard cells by unit" --out $(BUILD)/unit_picture_full.png
+	magick $(BUILD)/unit_picture_full.png -colors 64 $(UNIT_PICTURE)
+
+# IR drop maps per rail from the sign-off IR check's voltage files
+IR_DIR ?= $(BUILD)/signoff/mannheim_fec/ir
+IR_PICTURE_STEM ?= $(BUILD)/ir
+IR_PICTURE_RUN ?=
+ir-picture: scripts/ir_picture.py scripts/raster.py
+	python3 scripts/ir_picture.py --dir $(IR_DIR) --stem $(IR_PICTURE_STEM) --name "$(IR_PICTURE_RUN)"
 
 # Clock tree, the macros' taps and the aclk balance
 CTS_DEF = $(BUILD)/cts.def

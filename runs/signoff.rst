@@ -228,6 +228,38 @@ The verdict is SIGNOFF FAIL. By class:
      - the latency of 10.08 block periods in the stalls run
      - the limit misstates the requirement; listed in ``signoff/pending`` since f3d00f2
 
+The drop maps below were drawn from the run's voltage files by ``make ir-picture`` (IR_DIR naming the
+run's ``ir`` folder, IR_PICTURE_STEM=doc/ir_signoff3). Each 2 um square shows the worst node in it on a
+scale of 0 to 50 mV. Squares over 3% (21 mV) are ringed, with the ring grown by two squares so that a
+macro, which has a single supply node, stays visible, and the worst node is crossed.
+
+.. image:: ../doc/ir_signoff3_vdd.png
+   :width: 600
+
+.. image:: ../doc/ir_signoff3_vss.png
+   :width: 600
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst node
+     - mean drop
+     - nodes over 3%
+   * - VDD
+     - 45.03 mV (6.43%), ``g_syndrome_bank[4].u_bank.u_macro``
+     - 4.48 mV (0.64%)
+     - 1,084 of 1,248,961
+   * - VSS
+     - 38.04 mV (5.43%), ``g_syndrome_bank[9].u_bank.u_macro``
+     - 4.58 mV (0.65%)
+     - 10 of 1,248,961
+
+On VDD all ten syndrome macros are over the limit, and so are the cells between the pairs S2/S3 and S4/S5
+(the syndrome memory's own cells and repair buffers). On VSS only the ten syndrome macros are over. The
+mean counts the cell and macro terminals in the files, so it is lower than the average of the IR log (4.86
+mV on VDD, 4.90 mV on VSS), which includes every node of the grid.
+
 Every other check passed: lock, size (115,220 cells, buffers and ties aside), design, bench (16 of 16),
 structure, coverage (99.8% of lines, 99.3% of branches), placement, equiv, mutants (28 of 30 and 20 of 20),
 gatesim (24 of 24), crossings, lvs, rtl, drc (0 markers in the judged rules on 185 of 925 windows), grid,
