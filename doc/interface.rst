@@ -226,6 +226,14 @@ block therefore spends at most seven periods in the core. That is the design's f
 limit is eight periods. Blocks leave only as later blocks arrive, so when the deinterleaver stops after B[n],
 blocks up to B[n-5] leave and the last five stay inside until traffic resumes or a core reset drops them.
 
+Latency is counted in block periods of P cycles, from the cycle in which word 0 of a block is taken to the
+cycle in which its last payload word is transferred. With a client that holds ``out_ready`` high and a
+deinterleaver that keeps up with the line rate, every block leaves within eight block periods. A client that
+holds ``out_ready`` low holds back the release and stretches the period in which it does so, and each such
+cycle delays the output that follows by at most one cycle. The latency of a block is then at most eight block
+periods plus the number of cycles in which ``out_ready`` was low between its first word in and its last
+payload word out. A late deinterleaver stretches the periods in the same way.
+
 
 Correction
 ----------

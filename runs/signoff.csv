@@ -2,6 +2,7 @@ name,figure,value
 mannheim_fec,bench_block_latency_periods,6.9
 mannheim_fec,bench_decodes_per_period,57.3
 mannheim_fec,bench_input_rate_pct,100
+mannheim_fec,bench_ready_latency_periods,6.9
 mannheim_fec,cell_area_um2,20326.9
 mannheim_fec,core_area_um2,56423.3
 mannheim_fec,die_area_um2,90479

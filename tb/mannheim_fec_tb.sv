@@ -812,6 +812,7 @@ module mannheim_fec_tb;
   int gap_left = 0;
   int stall_percent = 0;
   longint stall_until = 0;
+  bit client_stalls = 1'b0;
   int sob_override_count = 0;
   int sob_override_block[16];
   int sob_override_word[16];
@@ -1293,8 +1294,10 @@ module mannheim_fec_tb;
     // Drive the client's ready
     if (cycle < stall_until) begin
       out_ready <= 1'b0;
+      client_stalls = 1'b1;
     end else if (stall_percent > 0) begin
       out_ready <= random_below(100) >= stall_percent;
+      client_stalls = 1'b1;
     end else begin
       out_ready <= 1'b1;
     end
@@ -1311,6 +1314,12 @@ module mannheim_fec_tb;
     if (traffic_seen) begin
       $display("FIGURE block_latency_periods %0.2f", worst_latency);
     end
+
+    // Report the latency that the specification bounds only for a client that never stalls
+    if (traffic_seen && !client_stalls) begin
+      $display("FIGURE ready_latency_periods %0.2f", worst_latency);
+    end
+
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
