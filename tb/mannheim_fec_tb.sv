@@ -812,7 +812,6 @@ module mannheim_fec_tb;
   int gap_left = 0;
   int stall_percent = 0;
   longint stall_until = 0;
-  bit client_stalls = 1'b0;
   int sob_override_count = 0;
   int sob_override_block[16];
   int sob_override_word[16];
@@ -858,6 +857,9 @@ module mannheim_fec_tb;
   longint last_in_cycle[256];
   real worst_latency = 0.0;
   bit traffic_seen = 1'b0;
+  longint last_stall_cycle = -1;
+  real worst_ready_latency = 0.0;
+  bit ready_traffic_seen = 1'b0;
   logic [1:0] active_mode = MODE_M256;
   longint clear_done_cycle = 0;
   longint aligned_cycle = 0;
@@ -1066,6 +1068,9 @@ module mannheim_fec_tb;
     sampled_reset = rst_n;
     input_taken = in_valid && in_ready === 1'b1;
     output_taken = out_valid === 1'b1 && out_ready;
+    if (!out_ready) begin
+      last_stall_cycle = cycle;
+    end
 
     if (phase != PHASE_NONE) begin
       if ($isunknown({in_ready, out_valid, out_sob})) begin
@@ -1201,6 +1206,15 @@ module mannheim_fec_tb;
         if (latency > worst_latency) begin
           worst_latency = latency;
         end
+
+        // Count a block as served by a ready client only when out_ready was high in every cycle from its
+        // first word in to its last payload word out, so the stalled parts of a run stay out of this figure.
+        if (last_stall_cycle < first_in_cycle[blocks_out]) begin
+          ready_traffic_seen = 1'b1;
+          if (latency > worst_ready_latency) begin
+            worst_ready_latency = latency;
+          end
+        end
         out_word = 0;
         blocks_out++;
         traffic_seen = 1'b1;
@@ -1294,10 +1308,8 @@ module mannheim_fec_tb;
     // Drive the client's ready
     if (cycle < stall_until) begin
       out_ready <= 1'b0;
-      client_stalls = 1'b1;
     end else if (stall_percent > 0) begin
       out_ready <= random_below(100) >= stall_percent;
-      client_stalls = 1'b1;
     end else begin
       out_ready <= 1'b1;
     end
@@ -1315,9 +1327,9 @@ module mannheim_fec_tb;
       $display("FIGURE block_latency_periods %0.2f", worst_latency);
     end
 
-    // Report the latency that the specification bounds only for a client that never stalls
-    if (traffic_seen && !client_stalls) begin
-      $display("FIGURE ready_latency_periods %0.2f", worst_latency);
+    // Report the latency over the blocks that met a ready client
+    if (ready_traffic_seen) begin
+      $display("FIGURE ready_latency_periods %0.2f", worst_ready_latency);
     end
 
     if (failures == 0) begin
