@@ -595,16 +595,83 @@ and M7.
 A syndrome macro has 208 signal pins, of which the 64 write mask pins are tied high in the wrapper. A pair
 brings 2 x 144 = 288 switching nets into its 8 um channel of 513 vertical tracks, 56% of them.
 
-Static IR drop
-~~~~~~~~~~~~~~
+Power grid and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The limit is 3% of the supply on each rail. Sign-off measures it at the typical corner, where that is
-21 mV of 0.7 V. The macros count 3 mW for each data macro and 1 mW for each syndrome macro, 52 mW in all, or
-74 mA at 0.7 V. The data macro row alone draws 60 mA along the south edge, 4.3 mA per macro through its M4
-supply pins. The cells' power comes from the sustained workload's activity. The block's supply pins are the
-M9 straps of the top mesh over the whole die, so the drop accumulates in the straps and followpins below
-them rather than across the die.
+21 mV of 0.7 V, and feeds each rail at the block's M9 supply straps. The grid is therefore sized from the
+M9 straps down to each load. The currents below come from the power check of run ``signoff-3`` (210 mW in
+all). They rest on the macros' typical-only views and are estimates.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - load
+     - power (mW)
+     - current (mA)
+     - area (um)
+   * - data macro (Liberty 3.05, plus 3 added)
+     - 6.05
+     - 8.6
+     - 16.72 x 84
+   * - syndrome macro (Liberty 5.85, plus 1 added)
+     - 6.85
+     - 9.8
+     - 8.36 x 28
+   * - cells of the syndrome band (y 152 to 180 um), whole row
+     - 0.056
+     - 0.08
+     - 364 x 0.27
+
+A cell row of the syndrome band draws 80 uA over its whole width, so the band's drop comes from the macros.
+A syndrome macro draws 9.8 mA through 8.36 um, more than any other load for its width. The path from M9 to a
+macro's M4 supply pins runs through a stacked via from M9 down to M6 (V8, V7 and V6), along M6 to the M5
+straps over the macro, and down V5 and V4. The kit's resistances are 0.38 ohm/sq on M6, 0.463 on M5 and
+0.487 on M4, and 8.2 ohm a cut on V6 and V7 and 6.3 on V8. A stack from an M6 strap of 0.288 um holds two
+by two cuts on each level (5.7 ohm), and one from a strap of 0.544 um holds four by two (2.8 ohm). The M7
+width rule allows two columns at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - syndrome macro, each rail
+     - first grid (route-1 to route-7)
+     - present grid
+   * - M9 straps over the macro
+     - none, the nearest 6 to 20 um away and three of them cut at the pin channels
+     - one, over each macro of every pair
+   * - M6 straps over the macro
+     - 5, 0.288 um at 5.4 um pitch
+     - 10, 0.544 um at 2.7 um pitch
+   * - M5 straps over the macro
+     - 1 or 2, at 5.4 um pitch
+     - 4, at 2.09 um pitch
+   * - stacked vias to M9 (drop)
+     - a few, shared with the neighbours, beyond 10 um of M6 at 1.3 ohm/um (about 25 mV)
+     - 10 in parallel, 0.28 ohm (2.8 mV)
+   * - M6 along to the M5 straps
+     - in the line above
+     - under 6 um at 0.7 ohm/um, about 1 mV
+   * - V5, M5, V4 and the M4 pins
+     - about 8 mV with one or two straps
+     - about 3 mV
+   * - estimate at the macro
+     - about 35 mV (sign-off read 45 mV, 6.43%)
+     - about 7 mV (1.0%)
+
+A data macro has its own M5 straps at 2.09 um pitch too, and takes the core's M6, now 0.544 um wide, so each
+of its 15 M6 straps on each rail has a stack of eight cuts where an M9 strap crosses it. The M9 pitch,
+a quarter of the syndrome pairs' pitch (18.2 um), leaves some data macros without a strap of one rail over
+them, and these are the grid's worst points. The pin channels stay free of straps on every layer, and
+the M6 straps stop 1 um short of the macros' pin edges, where the pin escapes turn. The wider M6 takes 20%
+of the layer's tracks where it took 11%.
+
+The estimates were checked with the router's own solver on route-7's placement, the grid rebuilt by each
+candidate script and signoff-3's instance powers. The first grid read 8.2% there (its solver reads higher
+than sign-off's 6.43%). The present grid read 2.2% on VDD and 2.1% on VSS, at data macros 5 and 6 (VDD) and
+7 and 8 (VSS), with every syndrome macro under 1.1%. Sign-off's figure for the routed database is in runs/.
 
 Floorplan
 ---------

@@ -98,8 +98,13 @@ set signal_top_layer M7
 set power_net VDD
 set ground_net VSS
 set strap_free_layers {M5 M6 M7 M8 M9}
+set pin_edge_keepout 1.0
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_spacing 1.0
+set mesh_inset 0.5
+set strap_width 0.544
+set macro_strap_pitch 2.09
+set syndrome_strap_pitch 2.7
 
 # scan
 set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
