@@ -346,3 +346,65 @@ Against ``route-6`` the port buffer costs the ``in_valid`` path setup (+31.6 ps 
 different placement costs hold at FF (+12.7 ps to +8.0 ps). ``route-7`` has not been through a whole
 sign-off run, so its IR drop, layout and audit checks are not judged.
 
+
+
+Power grid for the static drop: route-8 to route-10
+---------------------------------------------------
+
+``signoff-3`` read 6.43% of static drop on VDD and 5.43% on VSS, at the supply nodes of the syndrome macros
+(``doc/ir_signoff3_vdd.png`` and ``doc/ir_signoff3_vss.png``). The current budget in the plan's power grid
+section puts most of it in the path from the M9 straps, none of which lay over a syndrome macro, through
+few stacked vias of four cuts and along 0.288 um M6. The candidates were compared before routing, each
+grid rebuilt on route-7's placement and solved by the router's own analyzer with signoff-3's instance
+powers. That solver reads higher than sign-off's (8.2% for the first grid against sign-off's 6.43%), so only
+its ratios count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - worst node
+   * - first grid (route-1 to route-7)
+     - 8.23%
+     - not solved
+     - syndrome macro 4
+   * - M9 over the syndrome macros, their own M5 and M6
+     - 2.95%
+     - 2.68%
+     - data macro 5 (VDD), 7 (VSS)
+   * - the same, with the core's M6 at 0.544 um and the data macros' own M5
+     - 2.19%
+     - 2.13%
+     - data macros 5 and 6 (VDD), 7 and 8 (VSS)
+   * - the same, with M6 narrow (0.288 um)
+     - 2.97%
+     - not solved
+     - data macro 6
+   * - committed grid (c9e0164)
+     - 2.20%
+     - 2.14%
+     - data macros 5 to 7 (VDD), 6 to 9 (VSS)
+
+Own M6 straps over the data macros, in place of the core's, cut two of them off from VSS where no M9 VSS
+strap crossed them, and were dropped. With the committed grid every syndrome macro reads under 1.1% in the
+same solver, and the data macros lead at about 15 mV.
+
+``route-8`` let M8 and M9 cross the pin channels. The floorplan check failed it (88 supply shapes in the
+pin channels, which the plan keeps free), and ``route-9`` kept them out again at no cost in the solver.
+Both overflowed at the pin edge of syndrome macro 3, where the denser M6 over the macro left one or two
+horizontal tracks per gcell for the pin escapes::
+
+    violation type: Horizontal congestion
+        comment: capacity:1 usage:2 congestion:1
+        bbox = (115.1400, 162.4500) - (115.7100, 163.0200) on Layer -
+
+``route-10`` stops the M6 straps 1 um short of every macro's pin edge, and that overflow is gone but for
+one edge inside macro 3. Its other six edges lie 3 to 17 um above the data macro row (x 110, 164 and
+202 um), in gcells that hold a core M5 strap and the stacked vias of every followpin crossing, where the
+buses along the macro row turn; ``route-7`` overflowed at two of the same places. Each is one track over the
+reserved capacity with free tracks left, and the router finished with no violation. The flow's extraction
+gives setup +0.2 ps (route-7: +0.7 ps), after its last setup repair had taken ten endpoints of the ingest
+and bank arbiter from -10.4 ps to +0.1 ps by resizing 18 cells, and hold +13.7 ps. Standard-cell area rose by 243 um2 to 20,704 um2, mostly in hold buffers (1,221 inserted at the
+end of the flow). Sign-off's verdict on this database is in signoff.rst (``signoff-5``).

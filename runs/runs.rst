@@ -179,6 +179,36 @@ does not give the figure.
      - \-
      - \-
      - routing.rst
+   * - route-8
+     - grid with M9 over the syndrome macros and M8/M9 across the pin channels (not committed), 8 threads
+     - routed, filled
+     - +11.0 (flow)
+     - 0 (flow)
+     - +13.4 (flow)
+     - 9 edges, 9 tracks
+     - 0 (router)
+     - 20,488
+     - routing.rst
+   * - route-9
+     - as route-8 with the pin channels free of straps on every layer (not committed), 8 threads
+     - routed, filled
+     - +0.8 (flow)
+     - 0 (flow)
+     - +12.8 (flow)
+     - 6 edges, 6 tracks
+     - 0 (router)
+     - 20,489
+     - routing.rst
+   * - route-10
+     - flow of c9e0164 (M6 kept 1 um off the macros' pin edges), 8 threads
+     - routed, filled, GDS
+     - +0.2 (flow)
+     - 0 (flow)
+     - +13.7 (flow)
+     - 7 edges, 7 tracks
+     - 0 (router)
+     - 20,704
+     - routing.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the
