@@ -26,6 +26,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include checks.mk
+include flow/handoff.mk
 
 # Synthesis, with the cell counts of the units beside it
 synth: $(SYNTH_NETLIST) $(SYNTH_UNITS)
