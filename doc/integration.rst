@@ -171,27 +171,123 @@ Hand-off views
 
 Two revisions ship. The A0 database closes against the base targets. The B0 database is A0 after a hold and
 slew ECO, with 10 ps hold uncertainty and 100 ps maximum data transition, and it keeps A0's outline, pins,
-macros and clock tree. Each revision comes with the same set of views, built by the Makefile from a clean
-checkout.
+macros and clock tree. Each revision comes with the same set of views, which ``make handoff`` builds from the
+routed database into ``$(BUILD)/handoff/<revision>`` and then checks. Views are built, never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 26 60
 
    * - view
-     - content
+     - file
+     - use
    * - GDS
-     - the merged layout with the macros' layouts
+     - ``mannheim_fec.gds``
+     - layout for the chip's merge, the flow's own ``mannheim_fec.gds`` copied unchanged
    * - LEF
-     - the abstract, with the pins, the M9 supply straps and obstructions of M1 to M7
+     - ``mannheim_fec.lef``
+     - abstract for floorplanning and routing the chip: 411 signal pins, ``VDD`` and ``VSS`` as 20 M9 straps
+       each, obstructions covering M1 to M7 whole and the M8 supply mesh shape by shape
    * - Liberty
-     - timing views at the slow, typical and fast corners, with the clock insertion delay included
+     - ``mannheim_fec_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views of the functional mode at SS, TT and FF, clock insertion delay included, for timing the
+       chip with the block as one cell
    * - netlist
-     - the final Verilog netlist, scan chains stitched
+     - ``mannheim_fec.v``
+     - the routed netlist with the 16 scan chains stitched, for flat timing, simulation and ATPG
    * - SPEF
-     - parasitics of the routed block
+     - ``mannheim_fec.spef``
+     - parasitics of the routed block, to go with the netlist (``read_spef -path``)
    * - SDC
-     - the constraints by mode (functional and scan shift), with the port budgets above
+     - ``mannheim_fec_func.sdc``, ``mannheim_fec_shift.sdc``
+     - the block's constraints by mode, with the port budgets above
 
-Timing of the macros rests on their typical-only abstract views, so every view that contains macro timing
-is an estimate in that respect.
+Every view has a target of its own under the build folder, so that you can rebuild one alone
+(``make build/handoff/a0/mannheim_fec_ff.lib``). ``make handoff-views`` builds the views without the checks,
+and ``make check-handoff`` checks the views that exist.
+
+Revisions
+~~~~~~~~~
+
+``REVISION`` names the database, ``a0`` by default. A0 is read from the flow's own routed files in
+``$(BUILD)``. Any other revision is read from ``$(BUILD)/<revision>`` (``routed.odb``, ``routed.v``,
+``routed.spef`` and ``mannheim_fec.gds``), with its constraints from ``constraints/<revision>`` where that
+folder exists, so ``make handoff REVISION=b0`` builds the B0 views once the ECO has written them. You can
+override the folder (``HANDOFF_SOURCE``) and each mode's SDC (``HANDOFF_FUNC_SDC``, ``HANDOFF_SHIFT_SDC``).
+
+The views depend on the routed files alone, but make still follows those files back through the flow's
+stamps. To build views from a routed folder whose stamps were made elsewhere, tell make to take the routed
+files as they are::
+
+   make handoff -o build/routed.odb -o build/routed.v -o build/routed.spef -o build/mannheim_fec.gds
+
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The router writes the abstract from the routed database. Its abstract covers every occupied layer whole,
+the supply layers too, which would keep the chip's wires off the block entirely, so the script keeps that
+cover on M1 to M7 and replaces it above by the block's own supply shapes: the M8 straps and the M8 pads of
+the via stacks (1,607 shapes). M9 carries only the supply pins and needs no obstruction.
+
+Each timing view is written in a router session of its own, with only that corner's cell libraries loaded,
+the routed SPEF and the functional constraints. With several corners loaded in one session, a fast view can
+take the slow corner's clock to output, which hides hold misses at the chip level. The constraints are a
+copy of the functional SDC without its ``set_driving_cell`` line (``$(BUILD)/handoff/<revision>.work/
+func_model.sdc``), because the view would otherwise count the port driver into every arc and the chip would
+see its own driver twice.
+
+The SDC of each mode is the project's SDC with the common file inlined. It still sources the sign-off
+command's ``sdc.tcl``, which finds the reference pin of the port budgets at the mean clock arrival of the
+built tree, so you need that file wherever you time the block with it.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The macros have no layout in the kit. The GDS holds ``fakeram_256x128`` and ``fakeregfile_64x64`` as
+  empty named cells, which your merge must fill with the memories' own layouts.
+- The abstract has no antenna values and no cut-layer obstructions. The kit has no antenna rules, and the
+  block's cuts lie under its M8 shapes and M9 pins.
+- The timing views cover the functional mode alone, with ``scan_en`` held at 0. Scan shift is timed only
+  in the block's own sign-off. The unread AXI inputs (``s_axi_awprot``, ``s_axi_arprot``, bits 1 and 0 of both
+  addresses, ``s_axi_wdata[31:2]`` and ``s_axi_wstrb[3:1]``) and ``scan_en`` have no setup or hold check,
+  and the tied responses ``s_axi_bresp`` and ``s_axi_rresp`` have no arc. The views hold no power data.
+- The macros have a typical view only, which serves all three corners with the constraints' extra 10%
+  derate, and the kit has one set of extraction rules, so the same SPEF serves every corner. Every figure of
+  the timing views is therefore an estimate. The views include the constraints' 5% on-chip variation, with
+  the early values in the timing groups that carry an ``sdf_cond``.
+- The netlist has no taps, fillers or supply connections, and the SPEF has no entry for the 2,372 adder
+  carry outputs that nothing reads.
+
+Checks
+~~~~~~
+
+``make check-handoff`` (run by ``make handoff``) prints one line for each check and fails if any fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - view
+     - check
+   * - LEF
+     - parses in OpenROAD on the kit's technology LEF, has the outline of the floorplan, the same 411 signal
+       pins as the SS timing view, each with a shape, ``VDD`` and ``VSS`` on M9 only, M1 to M7 covered whole
+       and M8 obstructed shape by shape, never whole
+   * - Liberty
+     - each view reads in OpenSTA as one cell, which is wrapped in a netlist of its own and timed with
+       propagated clocks and 10 fF on every output. Every clock-to-output arrival (late and early, rise and
+       fall) at TT must be smaller than at SS, and at FF smaller than at TT, with no arc missing
+   * - netlist, SPEF, SDC
+     - the netlist links in OpenSTA with the SS libraries and has 16 scan inputs and outputs, the SPEF
+       annotates every driver that has a load, and each mode's SDC reads on the built tree with both clocks
+   * - GDS
+     - the copy equals the flow's GDS
+
+Each check was seen to fail on a bad input: the router's own abstract (M8 and M9 covered whole), an
+abstract without ``VDD``, the SS view given as the FF view (0 of 736 arrivals faster), and the SPEF of
+an earlier trim round (2,154 drivers without parasitics).
+
+For A0 (run ``route-7``), ``make handoff`` at commit 2c2c55e built views that passed every check. The
+latest clock to output is 663.4 ps at SS, 479.3 ps at TT and 377.8 ps at FF. TT arrivals are 0.71 to 0.74 of
+SS, and FF arrivals 0.76 to 0.81 of TT. On four threads the abstract took 9 s, each timing view 16 to 17 s
+and the whole target 8.5 minutes, most of it in the checks that time the whole netlist in each mode.
