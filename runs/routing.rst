@@ -408,3 +408,13 @@ reserved capacity with free tracks left, and the router finished with no violati
 gives setup +0.2 ps (route-7: +0.7 ps), after its last setup repair had taken ten endpoints of the ingest
 and bank arbiter from -10.4 ps to +0.1 ps by resizing 18 cells, and hold +13.7 ps. Standard-cell area rose by 243 um2 to 20,704 um2, mostly in hold buffers (1,221 inserted at the
 end of the flow). Sign-off's verdict on this database is in signoff.rst (``signoff-5``).
+
+Two tries on the overflow of ``route-10``, each at 8 threads on a copy of its build folder, changed nothing.
+With ``-congestion_iterations 100`` the global router stopped after 26 rounds at the same seven edges, as
+with its default, and gave its reason::
+
+    [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 7 tracks; all have free tracks.
+
+With ``-routability_driven`` added to global placement, the placed database came out identical to that of
+``route-10`` and its log shows no routability round, so the later stages did not run again. Neither change was
+kept. The overflow stays open in the README's known weaknesses.
