@@ -27,6 +27,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks.mk
 include flow/handoff.mk
+include flow/reports.mk
 
 # Synthesis, with the cell counts of the units beside it
 synth: $(SYNTH_NETLIST) $(SYNTH_UNITS)

@@ -1,0 +1,51 @@
+# Timing reports
+
+# Included by the top Makefile after the checks and the hand-off. REVISION names the database as for the
+# hand-off views: a0 is the routed layout in $(BUILD), any other revision lies in $(BUILD)/<revision>.
+# EXCERPT_SOURCE names another build folder, which is only read.
+
+EXCERPT_SOURCE ?= $(if $(filter a0,$(REVISION)),$(BUILD),$(BUILD)/$(REVISION))
+EXCERPT_DEF ?= $(EXCERPT_SOURCE)/routed.def
+EXCERPT_SDC_DIR ?= $(firstword $(wildcard constraints/$(REVISION)) constraints)
+EXCERPT_MODES = func shift
+EXCERPT_CORNERS = ss ff
+EXCERPT_PATHS = 10
+EXCERPT_SLEW_LIMITS_PS = 150 100
+EXCERPT_DIR = $(BUILD)/timing/$(REVISION)
+EXCERPT_TIMEOUT ?= 3600
+
+# Take the sign-off run's own extraction of each corner where it has one, else the flow's.
+EXCERPT_SIGNOFF ?= $(EXCERPT_SOURCE)/signoff/mannheim_fec
+EXCERPT_SPEF_ss ?= $(firstword $(wildcard $(EXCERPT_SIGNOFF)/parasitics/SS.spef) $(EXCERPT_SOURCE)/routed.spef)
+EXCERPT_SPEF_ff ?= $(firstword $(wildcard $(EXCERPT_SIGNOFF)/parasitics/FF.spef) $(EXCERPT_SOURCE)/routed.spef)
+EXCERPT_LIBERTY_ss = $(SLOW_LIBS)
+EXCERPT_LIBERTY_ff = $(FAST_LIBS)
+
+EXCERPT_SESSIONS = $(foreach mode,$(EXCERPT_MODES),$(foreach corner,$(EXCERPT_CORNERS),$(mode)_$(corner)))
+EXCERPT_PARTS = $(addprefix $(EXCERPT_DIR)/,$(addsuffix .txt,$(EXCERPT_SESSIONS)))
+EXCERPT = $(EXCERPT_DIR)/excerpt.txt
+
+.PHONY: timing-excerpt
+timing-excerpt: $(EXCERPT)
+	@cat $<
+
+# Join the sessions, each of which must have written its part
+$(EXCERPT): $(EXCERPT_PARTS)
+	@for part in $^; do [ -s $$part ] || { echo "timing excerpt: $$part is empty"; exit 1; }; done
+	cat $^ > $@.part
+	mv $@.part $@
+
+# One timer session for each mode and corner
+# The inputs are checked by the script, so that a missing one fails there, and every session runs afresh.
+$(EXCERPT_DIR)/%.txt: FORCE | $(SLOW_LIBS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	echo "timing excerpt: $$mode at $$corner started"; \
+	MODE=$$mode CORNER=$$corner LEF="$(CHECK_LEFS)" DEF=$(EXCERPT_DEF) SDC=$(EXCERPT_SDC_DIR)/$$mode.sdc \
+	  SPEF="$(EXCERPT_SPEF_$(lastword $(subst _, ,$*)))" LIBERTY="$(EXCERPT_LIBERTY_$(lastword $(subst _, ,$*)))" \
+	  PATH_COUNT=$(EXCERPT_PATHS) SLEW_LIMITS_PS="$(EXCERPT_SLEW_LIMITS_PS)" OUT=$@.part \
+	  timeout $(EXCERPT_TIMEOUT) $(CHECK_OPENROAD) scripts/timing_excerpt.tcl > $(EXCERPT_DIR)/$*.log 2>&1; \
+	status=$$?; grep '^timing excerpt' $(EXCERPT_DIR)/$*.log; \
+	[ $$status -eq 0 ] || { echo "timing excerpt: $* exit $$status, log in $(EXCERPT_DIR)/$*.log"; exit 1; }
+	@mv $@.part $@
