@@ -53,12 +53,14 @@ proc arrivals {pins} {
 }
 
 # find macros
+# The timer's names drop the escapes that the database keeps (g_data_bank\[0\]), so the macros are known by
+# the timer's names.
 set macros {}
 set macro_names {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros [get_cells [$inst getName]]
-    dict set macro_names [$inst getName] 1
+    dict set macro_names [get_full_name [lindex $macros end]] 1
   }
 }
 
