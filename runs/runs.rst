@@ -209,6 +209,26 @@ does not give the figure.
      - 0 (router)
      - 20,704
      - routing.rst
+   * - timing-1
+     - route-10's database rebuilt at dae6716, the flow's extraction
+     - timing excerpt (``make timing-excerpt``, addb868), no sign-off
+     - +2.9 (excerpt)
+     - 0 (excerpt)
+     - +10.6 (excerpt, FF)
+     - \-
+     - \-
+     - \-
+     - timing_a0.rst
+   * - timing-2
+     - the same database, the sign-off run's extraction
+     - timing excerpt (addb868), no sign-off
+     - +9.8 (excerpt)
+     - 0 (excerpt)
+     - +9.1 (excerpt, FF)
+     - \-
+     - \-
+     - \-
+     - timing_a0.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the

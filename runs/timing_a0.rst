@@ -1,0 +1,281 @@
+Timing of the A0 database
+=========================
+
+The final A0 database is ``route-10``: the frozen RTL of f3d00f2 through the flow of c9e0164, whose power
+grid feeds the macros from M9 straps over them and keeps M6 1 um off their pin edges. This record takes its
+timing apart path by path and sets the clock tree's figures against the plan's targets (Mannheim-FEC
+specification, Clocking). Every figure rests on the macros' typical-only views, which the constraints
+derate by 10% on their own delays, so every figure below is an estimate.
+
+
+Database and runs
+-----------------
+
+A fresh clone of commit dae6716 rebuilt ``route-10`` with ``make signoff TOOL_THREADS=8``. Its flow reports
+the figures of the ``route-10`` record (setup +0.24 ps, hold +13.66 ps, 7 tracks of overflow on 7 gcell
+edges). The sign-off run of that clone was stopped before it had extracted the layout. A second clone of
+dae6716 rebuilt the routed DEF and SPEF byte for byte, and its sign-off run extracted the layout at SS and
+FF (two identical files, since ASAP7 has one set of RC rules). That sign-off run was then restarted, and
+when this record was written it had reported the shift mode only, so it gives no verdict here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - parasitics
+   * - ``timing-1``
+     - ``make timing-excerpt`` (commit addb868) on the routed DEF of the first clone
+     - the flow's own extraction (``routed.spef``)
+   * - ``timing-2``
+     - the same, on the same DEF
+     - the sign-off run's extraction of the second clone, copied to a build folder
+   * - ``clock-tree-10``
+     - ``make check-clock-tree`` (commit 1850395) on the same DEF, as ``make signoff`` runs it
+     - the flow's own extraction
+
+The excerpt runs one timer session for each mode and corner, as sign-off does, reads the DEF, the SPEF and
+the mode's constraints, and writes the ten worst setup and hold endpoints with the skew, the CRPR credit and
+the data delay of each path. Skew is the capture clock latency less the launch latency, both as derated, so
+a negative skew takes from setup. At a port the launch latency is that of the register from which the port
+budget counts (the ``-reference_pin`` of the constraints), and the data delay starts once the input delay
+is spent.
+
+
+Slack by mode and corner
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``timing-2``
+     - func
+     - +9.8 ps
+     - +27.4 ps
+     - +144.9 ps
+     - +9.1 ps
+   * - ``timing-2``
+     - shift
+     - +4,516.5 ps
+     - +29.3 ps
+     - +4,721.9 ps
+     - +10.1 ps
+   * - ``timing-1``
+     - func
+     - +2.9 ps
+     - +30.9 ps
+     - +146.1 ps
+     - +10.6 ps
+   * - ``timing-1``
+     - shift
+     - +4,514.2 ps
+     - +33.1 ps
+     - +4,722.2 ps
+     - +11.6 ps
+   * - sign-off, second clone (reported modes only)
+     - shift
+     - +4,516.5 ps
+     - +27.4 ps
+     - +4,723.2 ps
+     - +9.1 ps
+   * - ``signoff-4`` (``route-7``, sign-off itself)
+     - func
+     - +12.9 ps
+     - +26.5 ps
+     - +148.6 ps
+     - +8.0 ps
+
+Where sign-off has reported (the shift mode at SS and FF, in its own ``setup.rpt``, ``hold.rpt`` and
+``max_slew.rpt``), ``timing-2`` finds the same worst paths. The worst setup path at SS reads +4,516.5 ps in
+both (``s_axi_awvalid`` to the mode register, an aclk path), and the worst slew is the same on the same pin
+(148.2 ps at SS, 117.4 ps at FF). On the clk port paths the excerpt reads setup 1.3 to 1.8 ps lower and hold
+1.0 to 1.9 ps higher than sign-off, as a clk reference register clocked 1 to 2 ps later would give, so the
+clk port budgets seem to count from another register in the excerpt than in sign-off. This was not traced
+further.
+
+The sign-off run extracts with its own via resistances. On its extraction the decoder paths come out about
+15 ps faster and the read path of data bank 12 about 4 ps slower than on the flow's, which moves the worst
+setup path from the decoders (+2.9 ps in ``timing-1``) to that read path (+9.8 ps). Both excerpts meet every
+setup and hold check in both modes. The flow's own last report (+0.24 ps) is lower again, since the flow
+times both corners in one session.
+
+
+Worst setup paths
+-----------------
+
+At SS on the sign-off extraction the ten worst setup endpoints lie between +9.8 and +19.2 ps, and they fall
+into four groups:
+
+::
+
+        slack     skew   crpr     data  startpoint -> endpoint
+         +9.8     -1.5   27.2    897.5  g_data_bank[12].u_bank.u_macro/rd_out[1] -> u_data_side.u_release.row_bits[129]$_DFFE_PP_/D
+        +14.1     -0.5   23.7    889.5  g_data_bank[1].u_bank.u_macro/rd_out[74] -> u_data_side.u_strip_reader.row_even[74]$_DFFE_PP_/D
+        +14.9    -53.9   17.8    826.7  g_decoder[1].u_decoder.locator_7[1][1]$_DFF_P_/QN -> g_decoder[1].u_decoder.degree_8[1][6]$_DFF_P_/D
+        +15.9    -96.8   17.8    768.1  u_syndrome_memory.clearing_all$_SDFFE_PP1P_/QN -> g_syndrome_bank[6].u_bank.u_macro/raddr_in[4]
+        +16.4    -57.6   31.2    840.7  u_data_side.u_bank_arbiter.queue_bank[1]$_DFFE_PP_/QN -> u_data_side.u_bank_arbiter.bank_address[5]$_DFF_P_/D
+        +19.0    -50.3    0.0    210.2  in_valid -> u_data_side.u_ingest.ready_q$_SDFF_PP0_/D
+
+- Macro read paths. Data bank 12's read data reaches the release's row register after 239.8 ps of macro
+  access (218 ps of the typical view and the 10% derate), five repeaters of 315 ps in all, then five gates
+  and three more buffers. The macro's clock leads the capture register's by about 32 ps before derating,
+  less than the 50 ps that the plan's read budget counts on, and the derate on both latencies turns that
+  into -1.5 ps, of which CRPR returns 27.2 ps. The tree sets the lead against the registers that drive the
+  macro, not against those that capture its data.
+- Decoder arithmetic. The products and root inverses of the decoders (``product_2`` to ``inverse_root_3``,
+  ``locator_7`` to ``degree_8``) take 830 to 860 ps with the launch register's clock to output. Their skew
+  of about -50 ps is mostly derate, of which CRPR returns 18 to 36 ps.
+- Paths into the syndrome macros. The clear of the syndrome memory reaches a macro's read address with
+  -96.8 ps of skew, the macro branch's planned lead seen from the other side.
+- Port paths. ``in_valid`` is the worst port path (+19.0 ps). Its port buffer takes 53.8 ps from the port
+  pin, ahead of a NAND2, a buffer and three gates, and the deinterleaver leaves the block 35% of the
+  period.
+
+::
+
+       613.000  986.273 ^ input external delay
+        30.604 1016.877 ^ in_valid (in)
+        53.767 1070.644 ^ input131/Y (BUFx4_ASAP7_75t_R)
+         9.738 1080.383 v _125694_/Y (NAND2x1_ASAP7_75t_SL)
+
+On the flow's extraction ``rst_n`` into the release is the worst port path instead (+16.8 ps, against
++20.2 ps for ``in_valid``). Every output port path has more than +43 ps. At FF the worst setup paths are the
+deinterleaver's inputs (``in_valid`` +144.9 ps), because the macros and long logic gain more from the fast
+corner than the fixed 65% input budget does.
+
+
+Common-path pessimism
+---------------------
+
+The 5% derates put the late and the early clock latency 10% of the insertion apart. Common-path pessimism
+removal gives back the part of it that the launch and capture clocks share. On the sign-off extraction it
+decides setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``timing-2``, func
+     - with CRPR
+     - without
+   * - worst setup, SS
+     - +9.8 ps
+     - -31.0 ps
+   * - worst hold, SS
+     - +27.4 ps
+     - -0.1 ps
+   * - worst hold, FF
+     - +9.1 ps
+     - -10.0 ps
+
+The credit of the nine register and macro paths among the ten worst at SS is 17.8 to 35.9 ps. The worst path shares the tree down to
+``clkbuf_3_4_0_clk`` (five levels, 221 ps late against 194 ps early), which is its credit of 27.2 ps, and
+its two branches below that point keep about 12 ps of derate.
+
+Port paths get no credit. The timer grants none to a launch that counts from a reference register, so the
+``in_valid`` path pays the derate on the whole of both latencies. Its reference register is clocked at
+379.4 ps late and its capture register at 329.2 ps early, about 361 ps and 347 ps before derating. Of its
+-50.3 ps of skew, 35.4 ps is derate, and 17.8 ps of that lies on the three levels that both clocks share.
+The same holds for hold at the ports, where the ``in_data`` registers are the worst hold endpoints at every
+corner (+9.1 ps at FF, skew +33 ps, no credit).
+
+
+Clock tree against the plan
+---------------------------
+
+Run ``clock-tree-10`` passed. Its insertion figures are late arrivals at SS with the 5% derate, so the clk
+mean of 373.4 ps is about 356 ps before derating. Before commit 1850395 the check counted the 24 macros' clock
+pins among the clk registers, because it matched the database's escaped names against the timer's, and it
+read 22,572 registers, a least arrival of 321.2 ps and a skew of 81.2 ps on the same database. The clk
+figures of every earlier record (``route-6``'s 77.8 ps among them) include the macros in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (Mannheim-FEC specification, Clocking)
+     - ``route-10``
+     - ``route-6``
+   * - aclk balanced to clk (the check allows 30 ps)
+     - aclk 388.5 ps over 48 registers, offset +15.1 ps
+     - 351.5 ps, offset -1.7 ps (macros counted with clk)
+   * - macros about 50 ps ahead of their drivers (the check allows 25 to 75 ps)
+     - +35.8 to +53.8 ps; data banks +35.8 to +53.8, syndrome banks +42.5 to +52.5
+     - +35.4 to +57.2 ps
+   * - clk insertion and skew at the registers
+     - mean 373.4 ps, least 356.0, greatest 402.4, skew 46.4 ps over 22,548 registers
+     - mean 353.2 ps, skew 77.8 ps (macros counted)
+   * - port registers within 30 ps of their clock's mean
+     - not measured by the project's check
+     - not measured
+
+The excerpt counts the levels from each clock port (buffers, inverters and clock gates):
+
+::
+
+    clk    22548 registers at levels 8 (6228), 9 (16263), 10 (57)  34 macro clock pins at levels 6 (7), 7 (20), 8 (5), 9 (2)
+    aclk   48 registers at levels 13 (48)
+
+The walk finds the same 22,548 clk registers as the check. The macros' clock pins sit at levels 6 to 9,
+mostly one to three levels above the registers, where the tree takes their branch off early to give them
+their lead. The aclk tree is eleven delay buffers at the port, which balance it to clk, and two levels of
+tree.
+
+Cutting the tree's depth would buy little. A register or macro path keeps the derate only on the branches
+below its common point, 10% of their delay, so a level less on both branches (about 35 ps each) returns
+about 3.5 ps, and a level less above the common point returns nothing. Only the port paths, which get no
+credit, pay the derate on the whole insertion: the 35 ps at stake there shrink by about 3.5 ps for every
+level removed, and the aclk delay buffers would have to follow to keep the offset. The margin of +9.8 ps is
+set by the macro read path and the decoder logic, which a shallower tree does not change.
+
+
+Slew
+----
+
+With the case analysis on ``scan_en`` lifted, as sign-off judges slew, no pin is over 150 ps in either mode
+at either corner. The worst is 148.2 ps at SS (the scan enable pin of
+``u_data_side.u_strip_reader.accumulator[3626]$_DFF_P_``), and 1,282 pins are over 100 ps, the B0 limit,
+at SS against 31 at FF (``timing-2``). On the flow's extraction the worst is 149.9 ps with 1,853 pins over
+100 ps.
+
+
+From route-6 to route-7
+-----------------------
+
+``route-7`` differs from ``route-6`` only in the port buffers that repair may no longer remove (commit
+90076e0), and sign-off's setup at SS fell from +31.6 ps (``signoff-3``) to +12.9 ps (``signoff-4``). The
+flow put the worst path of ``route-7`` on ``in_valid`` through its buffer (+0.7 ps), where that of
+``route-6`` lay elsewhere (+18.9 ps). On ``route-10`` the same path carries the same buffer (53.8 ps at SS)
+and has +19.0 ps, 6 ps more than the sign-off WNS of ``route-7``. The paths show that the kept buffer puts
+``in_valid`` among the worst paths, and the loss of 18.7 ps is less than the buffer's own delay, as it
+should be, since in ``route-6`` the port met its logic directly and drove that load itself.
+
+What cannot be told without the ``route-6`` and ``route-7`` databases, which are gone: which path set each
+sign-off WNS (the records give the figures only), how much of the 18.7 ps the buffer cost and how much a
+placement that moved with the netlist cost, and whether the macro read paths, now the worst at +9.8 ps, were
+as close before the grid of ``route-10`` changed the M5 and M6 over the macros.
+
+
+What was run and what was not
+-----------------------------
+
+- Run: the excerpt on both extractions (``timing-1`` and ``timing-2``), each as four sessions of one thread,
+  and the clock-tree check on the flow's extraction before and after commit 1850395, all into a build
+  folder of their own.
+- Read: sign-off's reports of the shift mode at SS and FF from the second clone's restarted run. The func
+  mode had not reported, and the run gave no verdict, so the excerpt's func figures are the project's own
+  and not sign-off's.
+- Not run: the typical corner, and a whole sign-off run of this database to its verdict.
+- Not measured: the port registers' arrival against their clock's mean, which the plan limits to 30 ps.
+- The clock-tree check reads the flow's extraction, as ``make signoff`` runs it, and not the sign-off run's.
+- The excerpt's clk port paths in the shift mode differ from sign-off's by 1 to 2 ps (see Slack by mode and
+  corner), and its func figures could not be compared with sign-off's.
+- Two clock buffers of the final tree (``clkbuf_7_56__f_clk`` and ``clkbuf_7_76__f_clk``) drive nothing.
+  The extraction leaves their nets out, with 2,372 unused adder outputs (2,417 nets without loads in all on
+  the sign-off extraction, unread input ports among them).
+- The excerpt failed as it should on two bad inputs, which the record of the project's own checks on bad
+  inputs lists.
