@@ -15,6 +15,7 @@ EXCERPT_DIR = $(BUILD)/timing/$(REVISION)
 EXCERPT_TIMEOUT ?= 3600
 
 # Take the sign-off run's own extraction of each corner where it has one, else the flow's.
+# A SPEF that a running sign-off is still writing fails the script's check that every loaded net is annotated.
 EXCERPT_SIGNOFF ?= $(EXCERPT_SOURCE)/signoff/mannheim_fec
 EXCERPT_SPEF_ss ?= $(firstword $(wildcard $(EXCERPT_SIGNOFF)/parasitics/SS.spef) $(EXCERPT_SOURCE)/routed.spef)
 EXCERPT_SPEF_ff ?= $(firstword $(wildcard $(EXCERPT_SIGNOFF)/parasitics/FF.spef) $(EXCERPT_SOURCE)/routed.spef)
