@@ -16,8 +16,7 @@ the figures of the ``route-10`` record (setup +0.24 ps, hold +13.66 ps, 7 tracks
 edges). The sign-off run of that clone was stopped before it had extracted the layout. A second clone of
 dae6716 rebuilt the routed DEF and SPEF byte for byte, and its sign-off run extracted the layout at SS and
 FF (two identical files, since ASAP7 has one set of RC rules). That sign-off run was then restarted, and
-when this record was written it had reported func at SS and shift at SS and FF, so it gives no verdict
-here.
+when this record was written it had reported slack at SS and FF in both modes but given no verdict.
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +78,12 @@ Slack by mode and corner
      - +33.1 ps
      - +4,722.2 ps
      - +11.6 ps
-   * - sign-off, second clone (what had reported)
+   * - sign-off, second clone
      - func
      - +9.8 ps
      - +27.4 ps
-     - not reported
-     - not reported
+     - +144.9 ps
+     - +9.1 ps
    * - sign-off, second clone
      - shift
      - +4,516.5 ps
@@ -98,15 +97,16 @@ Slack by mode and corner
      - +148.6 ps
      - +8.0 ps
 
-Where sign-off has reported (func at SS, and shift at SS and FF, in its own ``setup.rpt``, ``hold.rpt`` and
-``max_slew.rpt``), ``timing-2`` finds the same worst paths. In func at SS the five worst setup endpoints
-and the worst hold endpoint read the same to the tenth of a picosecond (+9.8 ps on data bank 12's read
-path, +27.4 ps of hold on ``in_data[117]``). In shift the worst setup path at SS reads +4,516.5 ps in both
-(``s_axi_awvalid`` to the mode register, an aclk path), and the worst slew is the same on the same pin
-wherever sign-off reported it (148.2 ps at SS, 117.4 ps at FF). On the clk port paths of the shift mode, however, the excerpt
-reads setup 1.3 to 1.8 ps lower and hold 1.0 to 1.9 ps higher than sign-off, as a clk reference register
-clocked 1 to 2 ps later would give, so the clk port budgets of that mode seem to count from another
-register in the excerpt than in sign-off. This was not traced further.
+Against sign-off's own reports of that run (``setup.rpt``, ``hold.rpt`` and ``max_slew.rpt`` of each mode at
+SS and FF), ``timing-2`` finds the same worst paths. In func the worst setup and hold endpoints read the same
+to the tenth of a picosecond at both corners (at SS the five worst setup endpoints from +9.8 ps on data bank
+12's read path and +27.4 ps of hold on ``in_data[117]``, at FF +144.9 ps on ``in_valid`` and +9.1 ps of hold
+on ``in_data[6]``). In shift the worst setup path at SS reads +4,516.5 ps in both (``s_axi_awvalid`` to the
+mode register, an aclk path), and the worst slew is the same on the same pin in every session (148.2 ps at SS,
+117.4 ps at FF). On the clk port paths of the shift mode, however, the excerpt reads setup 1.3 to 1.8 ps lower
+and hold 1.0 to 1.9 ps higher than sign-off, as a clk reference register clocked 1 to 2 ps later would give,
+so the clk port budgets of that mode seem to count from another register in the excerpt than in sign-off. This
+was not traced further.
 
 The sign-off run extracts with its own via resistances. On its extraction the decoder paths come out about
 15 ps faster and the read path of data bank 12 about 4 ps slower than on the flow's, which moves the worst
@@ -275,14 +275,13 @@ What was run and what was not
 - Run: the excerpt on both extractions (``timing-1`` and ``timing-2``), each as four sessions of one thread,
   and the clock-tree check on the flow's extraction before and after commit 1850395, all into a build
   folder of their own.
-- Read: sign-off's reports of func at SS and of shift at SS and FF from the second clone's restarted run.
-  Func at FF had not reported, and the run gave no verdict, so the FF figures of func are the project's own
-  and not sign-off's.
-- Not run: the typical corner, and a whole sign-off run of this database to its verdict.
+- Read: sign-off's slack and slew reports of both modes at SS and FF from the second clone's restarted run,
+  which had given no verdict when this record was written. The typical corner's were not read.
+- Not run: the typical corner in the excerpt, and a whole sign-off run of this database to its verdict.
 - Not measured: the port registers' arrival against their clock's mean, which the plan limits to 30 ps.
 - The clock-tree check reads the flow's extraction, as ``make signoff`` runs it, and not the sign-off run's.
 - The excerpt's clk port paths in the shift mode differ from sign-off's by 1 to 2 ps (see Slack by mode and
-  corner), and func at FF could not be compared with sign-off.
+  corner), and the cause was not found.
 - Two clock buffers of the final tree (``clkbuf_7_56__f_clk`` and ``clkbuf_7_76__f_clk``) drive nothing.
   The extraction leaves their nets out, with 2,372 unused adder outputs (2,417 nets without loads in all on
   the sign-off extraction, unread input ports among them).
