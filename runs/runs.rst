@@ -229,6 +229,16 @@ does not give the figure.
      - \-
      - \-
      - timing_a0.rst
+   * - signoff-5
+     - route-10's database rebuilt in a fresh clone of 0ccb5a2
+     - whole sign-off run to its verdict (``make signoff``), SIGNOFF PASS
+     - +9.8 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 7 edges, 7 tracks (flow)
+     - 0
+     - 20,535
+     - signoff.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the

@@ -323,3 +323,150 @@ routed netlist:
      - PASS, clk mean insertion 353.2 ps, skew 77.8 ps over 22,572 registers; aclk 351.5 ps, offset -1.7 ps;
        macro leads +35.4 to +57.2 ps
 
+
+
+Whole run to SIGNOFF PASS on route-10
+-------------------------------------
+
+Run ``signoff-5`` is ``make signoff TOOL_THREADS=8 SIGNOFF_OPTIONS="--record -j 12"`` in a fresh clone of
+commit 0ccb5a2. Its ``make gds route`` rebuilt ``route-10`` from synthesis in 12 minutes (the RTL of f3d00f2,
+the flow of c9e0164), and the flow's logs give the figures of the ``route-10`` record: setup +0.24 ps and
+hold +13.66 ps on the flow's extraction, 7 tracks of overflow on 7 gcell edges and no router violation. The
+sign-off command ran to its verdict in 2 h 17 min and wrote ``runs/signoff.csv``, which is committed as the
+command wrote it. Three earlier starts of the same run on the same database gave no verdict: the first
+stopped when its machine was replaced, the second was killed by the kernel for lack of memory while other
+layout runs shared the machine, and the third was stopped with its session during the IR check.
+
+::
+
+    PASS  bench        16 of 16 items passed, 119 s
+    PASS  coverage     3 of 3 items passed, 247 s
+    PASS  equiv        6 of 6 items passed, 359 s
+    PASS  mutants      2 of 2 items passed, 564 s
+    PASS  rtl          7 of 7 items passed, 1217 s
+    PASS  drc          3 of 3 items passed, 1830 s
+    PASS  power        4 of 4 items passed, 4358 s
+    PASS  electrical   13 of 13 items passed, 4807 s
+    PASS  slack        36 of 36 items passed, 4821 s
+    PASS  clocks       16 of 16 items passed, 7326 s
+    PASS  ir           2 of 2 items passed, 7735 s
+    PASS  routing      5 of 5 items passed, 8226 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS mannheim_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict is SIGNOFF PASS, with nothing in ``signoff/pending``. Each class that failed in ``signoff-3`` was
+fixed at its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class in signoff-3
+     - cause
+     - fix
+     - result in signoff-5
+   * - ir
+     - the syndrome macros took their M4 supply pins from one or two thin M5 straps each, under a mesh
+       kept out of the pin channels beside them
+     - the grid of c9e0164, from the current budget in the Mannheim-FEC specification (Power grid): M9
+       straps over the macros, denser M5 and M6 and wider M6 stacks (routing.rst, route-8 to route-10)
+     - 1.54% on VDD and 1.53% on VSS, at the data macros
+   * - electrical
+     - setup repair had removed the buffer of ``in_valid``, and a stale slew row stood in pending
+     - port buffers kept from repair (90076e0), the stale row removed
+     - 13 of 13 items, worst data slew 148.2 ps at SS, every port buffered
+   * - record, goals
+     - stale pending rows, and a latency goal that counted the stalled-client run
+     - the rows removed, and the locked goal on the ready latency (9ca85c0, df9c8b3 and a8d4c50)
+     - record not applicable (written), goals 3 of 3 (ready latency 6.9 block periods)
+
+Every check passed: lock, size (115,220 cells, buffers and ties aside, of at most 150,000), design, bench
+(16 of 16), structure, coverage (99.8% of lines, 99.3% of branches), equiv, mutants (28 of 30 and 20 of 20),
+gatesim (24 of 24), grid, placement, lvs (0 opens of 151,355 nets), rtl (73 of 71,346 compare points rest on
+random cycles), drc (0 markers in the judged rules on 185 of 925 windows), crossings, macros (11 of 11),
+power, electrical, parasitics, slack (36 of 36), corners, clocks (16 of 16), sdc (23 of 23), constrained (19
+of 19), exceptions (3 of 3), ir, routing (0 opens, 0 shorts and 0 rule violations on 151,353 signal nets) and
+goals. Antenna (the kit has no antenna rules), levels, faults, frozen and rebuilt were not applicable.
+
+The drop maps below were drawn from the run's voltage files by ``make ir-picture`` (IR_PICTURE_STEM=
+doc/ir_signoff5), on the same 0 to 50 mV scale as the maps of ``signoff-3``. No node is over 3%, and the
+worst nodes are now the supply pins of the data macros along the south edge, which lie furthest from the
+M9 straps over the syndrome row.
+
+.. image:: ../doc/ir_signoff5_vdd.png
+   :width: 600
+
+.. image:: ../doc/ir_signoff5_vss.png
+   :width: 600
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst node
+     - mean drop
+     - nodes over 3%
+   * - VDD
+     - 10.79 mV (1.54%), ``g_data_bank[4].u_bank.u_macro``
+     - 1.67 mV (0.24%)
+     - 0 of 1,244,572
+   * - VSS
+     - 10.71 mV (1.53%), ``g_data_bank[6].u_bank.u_macro``
+     - 1.70 mV (0.24%)
+     - 0 of 1,244,572
+
+The slack of the sign-off timing, with the macros' typical-only views (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +9.8 ps
+     - +27.4 ps
+     - +103.1 ps
+     - +15.0 ps
+     - +144.9 ps
+     - +9.1 ps
+   * - shift
+     - +4,516.5 ps
+     - +27.4 ps
+     - +4,662.0 ps
+     - +15.0 ps
+     - +4,723.2 ps
+     - +9.1 ps
+
+The setup margin of +9.8 ps at SS is smaller than the +31.6 ps of ``signoff-3``. The worst paths and their
+causes are in ``timing_a0.rst``. Power on the workload run at TT is 210.8 mW, of which the report gives 153.5
+mW to the macros by their Liberty, 12.9 mW to the clock tree, 29.6 mW to registers and 14.8 mW to logic. It
+rests on the macros' typical-only views, so it is an estimate, as is the IR drop.
+
+After the sign-off command, ``make signoff`` ran the floorplan check and the project's own checks on the
+same database with the routed netlist, and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on route-10 (signoff-5)
+   * - floorplan and scan targets
+     - all passed; utilization 48.2% (cells 20,331 um2, macros 22,004 um2, core 87,845 um2)
+   * - scan shift, all 16 chains
+     - PASS, 0 bits wrong; 15 clk chains of 1,503 or 1,504 flip-flops and the aclk chain of 48
+   * - four-state simulation, RTL and routed netlist
+     - PASS, no control output unknown after reset (608 cycles each)
+   * - Vt mix
+     - PASS, SLVT 3.6% of 146,149 cells (RVT 88.8%, LVT 7.7%)
+   * - hold buffers
+     - PASS, 2,193 buffers, 173.9 um2 of 20,535.1 um2, 0.85%
+   * - B0 exposure
+     - PASS, no endpoint under 5 ps of hold (worst 11.3 ps), 509 of 150,229 data nets above 100 ps, 0.35%
+       of instances
+   * - clock tree
+     - PASS, clk mean insertion 373.4 ps, skew 46.4 ps over 22,548 registers; aclk 388.5 ps, offset +15.1 ps;
+       macro leads +35.8 to +53.8 ps
