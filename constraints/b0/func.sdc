@@ -1,0 +1,4 @@
+# B0 functional mode
+
+source constraints/func.sdc
+source constraints/b0/limits.sdc

@@ -1,0 +1,4 @@
+# B0 scan shift mode
+
+source constraints/shift.sdc
+source constraints/b0/limits.sdc
