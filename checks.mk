@@ -28,6 +28,8 @@ XCHECK_NETLIST ?= $(PLACED_NETLIST)
 CTS_DEF ?= $(BUILD)/cts.def
 ROUTED_DEF ?= $(BUILD)/routed.def
 ROUTED_SPEF ?= $(BUILD)/routed.spef
+CHECK_DEF ?= $(ROUTED_DEF)
+CHECK_SPEF ?= $(ROUTED_SPEF)
 
 # Print a check's own lines from the tool's log, and keep its exit status
 define run_check
@@ -37,7 +39,7 @@ grep -v -E '^(\[|Warning|OpenSTA|License|This |under |  |$$)' $(CHECKS_DIR)/$(2)
 [ $$status -eq 0 ] || echo "$(2): exit $$status, log in $(CHECKS_DIR)/$(2).log"; exit $$status
 endef
 
-.PHONY: checks check-scan check-xcheck check-xcheck-netlist check-vt check-hold-buffers check-b0 check-clock-tree
+.PHONY: checks check-scan check-xcheck check-xcheck-netlist check-vt check-hold-buffers check-b0 check-clock-tree b0-groups
 checks: check-scan check-xcheck check-xcheck-netlist check-vt check-hold-buffers check-b0 check-clock-tree
 
 # Copy the kit's cell models for each threshold voltage
@@ -75,7 +77,7 @@ check-vt: $(VT_NETLIST) | $(SLOW_LIBS)
 
 # Hold buffer area of the routed layout
 check-hold-buffers:
-	$(call run_check,LEF="$(CHECK_LEFS)" DEF=$(ROUTED_DEF) HOLD_BUFFER_PREFIX=hold HOLD_AREA_LIMIT_PCT=10 \
+	$(call run_check,LEF="$(CHECK_LEFS)" DEF=$(CHECK_DEF) HOLD_BUFFER_PREFIX=hold HOLD_AREA_LIMIT_PCT=10 \
 	  $(CHECK_OPENROAD) scripts/check_hold_buffers.tcl,hold_buffers)
 
 # Endpoints and nets that the B0 limits would fail
@@ -87,6 +89,18 @@ check-b0: | $(SLOW_LIBS)
 # Clock tree of the routed layout, on its extracted wires
 # The macro branch is planned about 50 ps ahead of the registers that drive the macros.
 check-clock-tree: | $(SLOW_LIBS)
-	$(call run_check,LEF="$(CHECK_LEFS)" DEF=$(ROUTED_DEF) SPEF=$(ROUTED_SPEF) SDC="$(FUNC_SDC_FILES)" LIBERTY="$(SLOW_LIBS)" \
+	$(call run_check,LEF="$(CHECK_LEFS)" DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC="$(FUNC_SDC_FILES)" LIBERTY="$(SLOW_LIBS)" \
 	  RC_FILE=$(PLATFORM_DIR)/setRC.tcl CORE_CLOCK=clk REGISTER_CLOCK=aclk OFFSET_LIMIT_PS=30 \
 	  MACRO_LEAD_PS="25 75" LEAF_SINK_LIMIT=64 $(CHECK_OPENROAD) scripts/check_clock_tree.tcl,clock_tree)
+
+# Nets over the B0 slew limit and hold misses under the B0 constraints, by cause, in one mode
+# Slew is read at SS with scan_en free and hold at FF. GROUPS_DEF and GROUPS_SPEF name the layout, A0's by
+# default, and GROUPS_MODE the mode.
+GROUPS_DEF ?= $(ROUTED_DEF)
+GROUPS_SPEF ?= $(ROUTED_SPEF)
+GROUPS_MODE ?= func
+GROUPS_NAME ?= a0
+b0-groups: | $(SLOW_LIBS)
+	$(call run_check,LEF="$(CHECK_LEFS)" DEF=$(GROUPS_DEF) SPEF=$(GROUPS_SPEF) SDC=constraints/b0/$(GROUPS_MODE).sdc \
+	  LIBERTY_FAST="$(FAST_LIBS)" LIBERTY_SLOW="$(SLOW_LIBS)" SLEW_LIMIT_PS=100 LONG_NET_UM=100 HIGH_FANOUT=16 \
+	  OUT=$(CHECKS_DIR)/b0_groups_$(GROUPS_NAME)_$(GROUPS_MODE).txt $(CHECK_OPENROAD) scripts/slew_hold_groups.tcl,b0_groups_$(GROUPS_NAME)_$(GROUPS_MODE))
