@@ -148,12 +148,17 @@ GDS_LIBRARIES = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_22
 GDS_ALLOW_EMPTY ?= fake.*
 ROUTED_GDS = $(BUILD)/mannheim_fec.gds
 
+# Merge the DEF given into the target's GDS, with the log in the folder given
+define gds_merge
+klayout -zz -r scripts/gds_merge.py -rd def_file=$(1) -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LIBRARIES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+  -rd out_file=$@.part > $(2)/gds_merge.log 2>&1 || { cat $(2)/gds_merge.log; exit 1; }
+grep '^gds merge' $(2)/gds_merge.log
+mv $@.part $@
+endef
+
 $(ROUTED_GDS): $(ROUTED_DEF) scripts/gds_merge.py
-	klayout -zz -r scripts/gds_merge.py -rd def_file=$(ROUTED_DEF) -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
-	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LIBRARIES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  -rd out_file=$@.part > $(BUILD)/gds_merge.log 2>&1 || { cat $(BUILD)/gds_merge.log; exit 1; }
-	grep '^gds merge' $(BUILD)/gds_merge.log
-	mv $@.part $@
+	$(call gds_merge,$(ROUTED_DEF),$(BUILD))
 
 # Stage targets
 .PHONY: cts route gds
