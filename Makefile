@@ -20,11 +20,13 @@ define stamp
   && { cmp -s $$list.sum $@ || mv $$list.sum $@; }; status=$$?; rm -f $$list $$list.sum; exit $$status
 endef
 
-.PHONY: all synth floorplan place early bench mutants coverage model-test check-floorplan signoff lint ci check-tools equivalence FORCE
+.PHONY: all synth floorplan place early bench mutants coverage model-test check-floorplan signoff signoff-a0 lint ci check-tools
+.PHONY: equivalence FORCE
 all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include checks.mk
 include flow/handoff.mk
 include flow/reports.mk
@@ -57,11 +59,18 @@ model-test:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only coverage --out $(BUILD)/signoff/coverage
 
-# Whole sign-off of the routed layout, then the project's own checks on it
+# Whole sign-off of every revision, A0 and then B0, each followed by the project's own checks on it
 # The sign-off command exits 0 for an open verdict, whose misses are in signoff/pending, and the own checks
-# all run however many of them fail. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+# all run however many of them fail. SIGNOFF_OPTIONS=--record renews runs/signoff.csv for A0 only, and
+# B0_SIGNOFF_OPTIONS does the same for B0.
 SIGNOFF_OPTIONS ?=
-signoff: gds route
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-a0 || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	exit $$status
+
+signoff-a0: gds route
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 4 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/mannheim_fec \
 	  || status=1; \
