@@ -43,6 +43,9 @@ and failed as it should. The bad inputs are not kept.
    * - timing excerpt
      - the flow's SPEF of ``route-10`` cut at a net after 60% of its bytes
      - exit 1, "26109 loaded nets without parasitics"
+   * - slew and hold groups (``b0-groups``)
+     - a DEF path that does not exist
+     - exit 1, "missing or empty input", before any file is read
    * - model tests (``model-test``)
      - case files with one decoder vector bit and one golden word bit flipped; a model without the S5 check
      - 3 and 5 tests failed

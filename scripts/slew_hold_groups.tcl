@@ -109,7 +109,8 @@ set slew_lines {}
 set groups {}
 dict for {name worst} $worst_slews {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [get_pins -quiet -filter "is_clock" -of_objects [get_nets $name]]] > 0} {
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"
+      || [llength [get_pins -quiet -filter "is_clock" -of_objects [get_nets $name]]] > 0} {
     continue
   }
   set loads 0
