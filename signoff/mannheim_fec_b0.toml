@@ -92,10 +92,9 @@ reason = "every AXI4-Lite response is OKAY (Mannheim-FEC interface, Ports)"
 [frozen]
 start = "$build/routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["FILLER_*"]
-reason = "the fill is taken out ahead of the ECO's placement and put in again around the new and resized cells"
 
-# At most 3% of the A0 instances, 146,149 with taps and without fill, are added or moved.
+# At most 3% of the A0 instances are added or moved. A0 has 146,149 placed cells, the fill, taps and macros
+# aside.
 [[goal]]
 figure = "b0_touched_pct"
 value = "100 * (cells_added + cells_moved) / 146149"

@@ -43,7 +43,7 @@ proc unit_ps {} {
 proc slew_misses {limit clock_nets} {
   set bound [expr {$limit * [unit_ps]}]
   set worst {}
-  foreach pin [get_pins -hierarchical *] {
+  foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew > 1e20 || $slew <= $bound} {
       continue
@@ -68,9 +68,33 @@ proc slew_misses {limit clock_nets} {
   return [lsort -real -decreasing -index 0 $misses]
 }
 
+# Clock nets whose loads pass the slew, as {slew name} in ps
+# Sign-off holds clock pins to the data limit too, but the frozen tree keeps
+# them as they are, so they are only reported. Wires of twice the width and
+# spacing made the two slow clock nets of A0 slower (from 103.8 and 115.5 ps
+# to 105.9 and 126.3 ps), because their added capacitance outweighs the
+# resistance that they save.
+proc clock_sink_misses {limit clock_nets} {
+  set bound [expr {$limit * [unit_ps]}]
+  set misses {}
+  dict for {name flag} $clock_nets {
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew < 1e20 && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $bound} {
+      lappend misses [list [expr {$worst / [unit_ps]}] $name]
+    }
+  }
+  return $misses
+}
+
 proc net_worst_slew {net} {
   set worst 0
-  foreach pin [get_pins -quiet -of_objects $net] {
+  foreach pin [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew < 1e20 && $slew > $worst} {
       set worst $slew
@@ -82,7 +106,10 @@ proc net_worst_slew {net} {
 proc report_state {label clock_nets} {
   set misses [with_scan_enable_free {slew_misses $::slew_limit $clock_nets}]
   set worst [expr {[llength $misses] ? [lindex $misses 0 0] : 0.0}]
-  puts [format "%s: %d nets over %d ps, worst %.1f ps" $label [llength $misses] $::slew_limit $worst]
+  set sinks [clock_sink_misses $::slew_limit $clock_nets]
+  puts [format "%s: %d nets over %d ps, worst %.1f ps, %d clock nets with a load over %d ps %s" $label \
+    [llength $misses] $::slew_limit $worst [llength $sinks] $::slew_limit \
+    [join [lmap sink $sinks {format "(%s %.1f ps)" [lindex $sink 1] [lindex $sink 0]}]]]
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -129,6 +156,81 @@ proc stronger_masters {master} {
   return $candidates
 }
 
+# Record the rows, each cell in them, the rows' extents and the placement
+# blockages, for the room checks of larger sizes
+proc map_rows {} {
+  set block [ord::get_db_block]
+  set ::row_cells {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend ::row_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  set ::row_extents {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::row_extents [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set ::blocked {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend ::blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+# Whether an instance can take a master at its own place: the wider cell
+# grows to the right, within its row and clear of other cells and blockages
+proc has_room {inst master} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [expr {$x0 + [[[ord::get_db] findMaster $master] getWidth]}]
+  set y1 [$box yMax]
+  set inside 0
+  foreach extent [dict get $::row_extents $y0] {
+    lassign $extent low high
+    if {$low <= $x0 && $x1 <= $high} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach entry [dict get $::row_cells $y0] {
+    lassign $entry low high name
+    if {$name ne [$inst getName] && $low < $x1 && $high > $x0} {
+      return 0
+    }
+  }
+  foreach area $::blocked {
+    lassign $area left bottom right top
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Note a new width of an instance in the row map
+proc remap_instance {inst} {
+  set box [$inst getBBox]
+  set entries {}
+  foreach entry [dict get $::row_cells [$box yMin]] {
+    if {[lindex $entry 2] eq [$inst getName]} {
+      set entry [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    lappend entries $entry
+  }
+  dict set ::row_cells [$box yMin] $entries
+}
+
 # Strengthen the driver of each net over the target in place, where one
 # stronger cell brings the net under the target without pushing its input
 # net over it or taking the setup slack at its inputs below the margin
@@ -153,6 +255,9 @@ proc strengthen_drivers {misses} {
       expr {$slack eq "" || $slack > 1e20 ? 1e30 : $slack / [unit_ps]}}]]
     set chosen ""
     foreach master [stronger_masters $original] {
+      if {[footprint $master] ne [footprint $original] && ![has_room $inst $master]} {
+        continue
+      }
       replace_cell $cell $master
       if {[net_worst_slew $net] > $::slew_target} {
         continue
@@ -174,11 +279,43 @@ proc strengthen_drivers {misses} {
     if {$chosen eq ""} {
       replace_cell $cell $original
     } else {
+      remap_instance $inst
       incr strengthened
       puts [format "%s: %s to %s, %.1f to %.1f ps" $name $original $chosen $slew [net_worst_slew $net]]
     }
   }
   return $strengthened
+}
+
+# Buffer each output port net that is still over the target halfway between
+# its driver and the port, and return the count
+# The port buffers of A0 stand up to 95 um from their pins, and repair does
+# not cut a routed net for its length. The port buffers are under dont_touch,
+# which is lifted while the new buffer goes in behind one.
+proc buffer_port_nets {misses} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach miss $misses {
+    lassign $miss slew name net
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $ports] != 1 || [llength $driver] != 1 || [net_worst_slew $net] <= $::slew_target} {
+      continue
+    }
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x0 y0
+    set box [[lindex [[$block findBTerm [get_full_name $ports]] getBPins] 0] getBBox]
+    set x [microns [expr {($x0 + ([$box xMin] + [$box xMax]) / 2) / 2}]]
+    set y [microns [expr {($y0 + ([$box yMin] + [$box yMax]) / 2) / 2}]]
+    set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set kept [$driver_inst isDoNotTouch]
+    $driver_inst setDoNotTouch 0
+    insert_buffer -net [get_full_name $net] -buffer_cell $::port_buffer -location [list $x $y] \
+      -buffer_name eco_port -net_name eco_port
+    $driver_inst setDoNotTouch $kept
+    incr count
+    puts [format "%s: %.1f ps, buffered at %.1f %.1f" $name $slew $x $y]
+  }
+  return $count
 }
 
 # Strip the threshold voltage from a master, which leaves its footprint
@@ -208,6 +345,7 @@ proc hold_clock_tree {clock_nets value} {
 # legalize the new and resized cells around them, and unlock again
 proc legalize_changes {before} {
   set locked {}
+  set reverted 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isFiller] || ![dict exists $before $name]} {
@@ -221,11 +359,23 @@ proc legalize_changes {before} {
       $inst setOrient $orient
       $inst setLocation $x $y
     }
-    if {[footprint [[$inst getMaster] getName]] eq [footprint $master]} {
-      lappend locked [list $inst [$inst getPlacementStatus]]
-      $inst setPlacementStatus LOCKED
+
+    # take back a resize that has no room in place, so that no A0 cell moves
+    set current [[$inst getMaster] getName]
+    if {[footprint $current] ne [footprint $master]} {
+      if {[has_room $inst $current]} {
+        remap_instance $inst
+      } else {
+        replace_cell [get_cells [$inst getName]] $master
+        $inst setDoNotTouch 1
+        lappend ::reverted $inst
+        incr reverted
+      }
     }
+    lappend locked [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
   }
+  puts "$reverted resizes without room taken back"
   detailed_placement
   foreach entry $locked {
     lassign $entry inst status
@@ -321,6 +471,7 @@ close $report
 # keep the A0 state
 set a0_state [cell_state]
 remove_fillers
+set reverted {}
 
 # repair in rounds, each on the extraction of the round before
 # A stronger driver in place is tried first on each net over the slew target,
@@ -343,21 +494,27 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [cell_state]
   puts "holding [hold_clock_tree $clock_nets 1] clock cells"
   global_route -start_incremental
+  map_rows
   with_scan_enable_free {
     puts "[strengthen_drivers $misses] drivers strengthened in place"
-    repair_design -slew_margin [expr {100.0 * ($slew_limit - $slew_target) / $slew_limit}]
+    puts "[buffer_port_nets $misses] port nets buffered"
+    repair_design -slew_margin [expr {100.0 * ($slew_limit - $slew_target) / $slew_limit}] -match_cell_footprint
   }
-  repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2 -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2 -skip_cell_moves -match_cell_footprint
   if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0 {*}$setup_repair_options -skip_buffer_removal -skip_last_gasp \
-      -skip_cell_moves
+      -skip_cell_moves -match_cell_footprint
   }
   hold_clock_tree $clock_nets 0
   legalize_changes $before
   puts [format "round %d changes: %d added, %d moved, %d resized, %d swapped in place, %d removed" $round \
     {*}[count_changes $before]]
   reroute_changes $before $clock_nets eco_drc_$round.rpt
-  extract_both_corners [file join $build_dir eco_$round.spef]
+  extract_both_corners [file join $build_dir eco.spef]
+}
+file delete [file join $build_dir eco.spef]
+foreach inst $reverted {
+  $inst setDoNotTouch 0
 }
 lassign [count_changes $a0_state] added moved sized swapped removed
 
