@@ -89,7 +89,7 @@ if {$port ne ""} {
 }
 set limit [expr {$slew_limit_ps * $unit_ps}]
 set worst_slews {}
-foreach pin [get_pins -hierarchical *] {
+foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew > 1e20 || $slew <= $limit} {
     continue
