@@ -20,8 +20,8 @@ define stamp
   && { cmp -s $$list.sum $@ || mv $$list.sum $@; }; status=$$?; rm -f $$list $$list.sum; exit $$status
 endef
 
-.PHONY: all synth floorplan place early bench mutants coverage model-test check-floorplan signoff signoff-a0 lint ci check-tools
-.PHONY: equivalence FORCE
+.PHONY: all synth floorplan place early bench mutants coverage model-test script-test check-floorplan signoff signoff-a0
+.PHONY: lint ci check-tools equivalence FORCE
 all: place
 
 include tools/tools.mk
@@ -55,6 +55,10 @@ mutants:
 model-test:
 	python3 -m pytest -q tests/model
 
+# Scripts of the flow's reports, on small layouts that the tests write
+script-test:
+	python3 -m pytest -q tests/scripts
+
 # RTL line and branch coverage of the testbench
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only coverage --out $(BUILD)/signoff/coverage
@@ -82,7 +86,7 @@ signoff-a0: gds route
 # Each step runs in a make of its own, so that one failure leaves the others running. The flow's steps run in
 # order beside the testbench.
 CI_DIR = $(BUILD)/ci
-CI_STEPS = model-test lint bench mutants coverage synth floorplan place check-floorplan equivalence early
+CI_STEPS = model-test script-test lint bench mutants coverage synth floorplan place check-floorplan equivalence early
 
 ci:
 	@rm -rf $(CI_DIR)

@@ -50,3 +50,21 @@ $(EXCERPT_DIR)/%.txt: FORCE | $(SLOW_LIBS)
 	status=$$?; grep '^timing excerpt' $(EXCERPT_DIR)/$*.log; \
 	[ $$status -eq 0 ] || { echo "timing excerpt: $* exit $$status, log in $(EXCERPT_DIR)/$*.log"; exit 1; }
 	@mv $@.part $@
+
+# One-page summary of the B0 ECO against A0
+# The runs and commits name every figure of the page, so the runs must be given.
+A0_DEF ?= $(BUILD)/routed.def
+B0_DEF ?= $(BUILD)/b0/routed.def
+SUMMARY_LEFS ?= $(CHECK_LEFS)
+A0_RUN ?=
+B0_RUN ?=
+A0_COMMIT ?= $(shell git rev-parse --short HEAD)
+B0_COMMIT ?= $(A0_COMMIT)
+B0_SUMMARY ?= doc/b0_eco.rst
+B0_TOUCHED ?= $(basename $(B0_SUMMARY))_touched.tsv
+
+.PHONY: b0-summary
+b0-summary:
+	python3 scripts/b0_summary.py --a0-def $(A0_DEF) --b0-def $(B0_DEF) --lef $(SUMMARY_LEFS) \
+	  --a0-run '$(A0_RUN)' --b0-run '$(B0_RUN)' --a0-commit '$(A0_COMMIT)' --b0-commit '$(B0_COMMIT)' \
+	  --out $(B0_SUMMARY) --touched $(B0_TOUCHED)
