@@ -1,10 +1,11 @@
 # Equivalence job for eqcheck
 
-# Run by tclsh as: eqcheck.tcl WORK NETLIST LIBRARY..
+# Run by tclsh as: eqcheck.tcl WORK NETLIST PHYSICAL LIBRARY..
 # WORK/in already holds ref.v, ref.v.boxes, ref.findings and the stages of synthesis. The netlist is copied
-# there without its scan outputs, which the reference lacks too, and WORK/job.yaml is written.
-lassign $argv work netlist
-set libraries [lrange $argv 2 end]
+# there without its scan outputs, which the reference lacks too, and without the instances of the cells that
+# match a pattern of PHYSICAL, and WORK/job.yaml is written.
+lassign $argv work netlist physical_cells
+set libraries [lrange $argv 3 end]
 set top mannheim_fec
 set removed_ports {scan_out}
 
@@ -25,6 +26,20 @@ foreach port $removed_ports {
   set ports [string trim [regsub -all "\\s*,\\s*$port\\M|$port\\s*,\\s*" $ports ""]]
 }
 set text [string replace $text {*}$header $ports]
+
+# Drop the taps and fill of a routed netlist
+# The libraries have no view of them, and they have no signal pins. One that has a connection is refused.
+set dropped 0
+foreach pattern $physical_cells {
+  set instance "\\n\\s*[string map {* \\w*} $pattern]\\s+\\S+\\s*\\((\[^;\]*)\\)\\s*;"
+  foreach {whole pins} [regexp -all -inline $instance $text] {
+    if {[string match {*.*(*} $pins]} {
+      error "physical cell with connections in $netlist: [string trim $whole]"
+    }
+  }
+  incr dropped [regsub -all $instance $text "" text]
+}
+puts "eqcheck.tcl: dropped $dropped instances of $physical_cells from [file tail $netlist]"
 set copy [open $work/in/net.v w]
 puts -nonewline $copy $text
 close $copy

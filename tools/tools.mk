@@ -52,14 +52,17 @@ PNR = laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS)
 
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the resolved folder with
-# its inputs one level below.
-EQUIV_DIR = $(BUILD)/eqcheck
+# its inputs one level below. EQUIV_NETLIST and EQUIV_DIR name another netlist and folder, such as a routed
+# revision's.
+EQUIV_DIR ?= $(BUILD)/eqcheck
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
 EQUIV_PASS = $(EQUIV_DIR)/passed
-EQUIV_INPUTS = $(RTL_FILES) tools/eqcheck.tcl $(PLACED_NETLIST) $(SYNTH_NETLIST)
+EQUIV_INPUTS = $(RTL_FILES) tools/eqcheck.tcl $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+EQUIV_PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 
 # The placed netlist comes from the flow's include, which is read after this file.
 .SECONDEXPANSION:
-$(EQUIV_DIR)/inputs.sha: FORCE $$(PLACED_NETLIST) $(SYNTH_NETLIST)
+$(EQUIV_DIR)/inputs.sha: FORCE $$(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(call stamp,$(EQUIV_INPUTS),$(shell eqcheck --version 2>&1 | head -1))
 
 $(EQUIV_PASS): $(EQUIV_DIR)/inputs.sha | $(SLOW_LIBS)
@@ -68,10 +71,15 @@ $(EQUIV_PASS): $(EQUIV_DIR)/inputs.sha | $(SLOW_LIBS)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	gatesyn ref --top mannheim_fec $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES)
-	tclsh tools/eqcheck.tcl $(EQUIV_DIR) $(PLACED_NETLIST) $(SLOW_LIBS)
+	tclsh tools/eqcheck.tcl $(EQUIV_DIR) $(EQUIV_NETLIST) '$(EQUIV_PHYSICAL_CELLS)' $(SLOW_LIBS)
 	cd "$$(readlink -f $(EQUIV_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -3 run.log; exit $$status
 	touch $@
+
+# Equivalence of the B0 netlist, after the ECO, with the unchanged RTL
+.PHONY: equivalence-b0
+equivalence-b0:
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(BUILD)/b0/routed.v EQUIV_DIR=$(BUILD)/eqcheck_b0
 
 # Commands that the build needs on the path
 TOOL_COMMANDS = gatesyn laypnr eqcheck poppy signoff openroad sta verilator klayout tclsh
