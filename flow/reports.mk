@@ -10,13 +10,20 @@ EXCERPT_SDC_DIR ?= $(firstword $(wildcard constraints/$(REVISION)) constraints)
 EXCERPT_MODES = func shift
 EXCERPT_CORNERS = ss ff
 EXCERPT_PATHS = 10
-EXCERPT_SLEW_LIMITS_PS = 150 100
 EXCERPT_DIR = $(BUILD)/timing/$(REVISION)
 EXCERPT_TIMEOUT ?= 3600
 
+# Slew limit and watch level of each revision
+# The ECO aims its slew repair at 90 ps, below the B0 limit of 100 ps, so the watch shows what that left.
+EXCERPT_SLEW_LIMITS_PS_a0 = 150 100
+EXCERPT_SLEW_LIMITS_PS_b0 = 100 90
+EXCERPT_SLEW_LIMITS_PS ?= $(EXCERPT_SLEW_LIMITS_PS_$(REVISION))
+
 # Take the sign-off run's own extraction of each corner where it has one, else the flow's.
 # A SPEF that a running sign-off is still writing fails the script's check that every loaded net is annotated.
-EXCERPT_SIGNOFF ?= $(EXCERPT_SOURCE)/signoff/mannheim_fec
+# The sign-off run of another revision lies in the build folder above that revision's.
+EXCERPT_SIGNOFF ?= $(if $(filter a0,$(REVISION)),$(EXCERPT_SOURCE)/signoff/mannheim_fec,$(dir \
+  $(EXCERPT_SOURCE))signoff/mannheim_fec_$(REVISION))
 EXCERPT_SPEF_ss ?= $(firstword $(wildcard $(EXCERPT_SIGNOFF)/parasitics/SS.spef) $(EXCERPT_SOURCE)/routed.spef)
 EXCERPT_SPEF_ff ?= $(firstword $(wildcard $(EXCERPT_SIGNOFF)/parasitics/FF.spef) $(EXCERPT_SOURCE)/routed.spef)
 EXCERPT_LIBERTY_ss = $(SLOW_LIBS)
@@ -39,6 +46,7 @@ $(EXCERPT): $(EXCERPT_PARTS)
 # One timer session for each mode and corner
 # The inputs are checked by the script, so that a missing one fails there, and every session runs afresh.
 $(EXCERPT_DIR)/%.txt: FORCE | $(SLOW_LIBS)
+	@[ -n "$(EXCERPT_SLEW_LIMITS_PS)" ] || { echo "timing excerpt: no slew limits for revision $(REVISION)"; exit 1; }
 	@mkdir -p $(@D)
 	@rm -f $@
 	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \

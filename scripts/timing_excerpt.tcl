@@ -305,14 +305,43 @@ if {[llength [get_ports -quiet scan_en]] > 0} {
 }
 set slew_limit [expr {$slew_limit_ps * $unit_ps}]
 set slew_watch [expr {$slew_watch_ps * $unit_ps}]
+
+# count data pins and clock network pins apart
+# The limit is on data transitions. A pin that a clock reaches as a clock is in its network, and so is the
+# port that a clock is defined on.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+set slew_objects {}
+foreach pin [get_pins -hierarchical *] {
+  lappend slew_objects [list $pin [expr {[llength [get_property $pin clocks]] > 0}]]
+}
+foreach port [get_ports *] {
+  lappend slew_objects [list $port [dict exists $clock_ports [get_full_name $port]]]
+}
 set pins 0
 set over_limit 0
 set over_watch 0
 set worst_slew 0
 set worst_pin ""
-foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
+set clock_pins 0
+set worst_clock_slew 0
+set worst_clock_pin ""
+foreach entry $slew_objects {
+  lassign $entry pin in_clock_network
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew > 1e20} {
+    continue
+  }
+  if {$in_clock_network} {
+    incr clock_pins
+    if {$slew > $worst_clock_slew} {
+      set worst_clock_slew $slew
+      set worst_clock_pin [get_full_name $pin]
+    }
     continue
   }
   incr pins
@@ -327,12 +356,14 @@ foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
     set worst_pin [get_full_name $pin]
   }
 }
-if {$pins == 0} {
-  fail "no pin has a slew"
+if {$pins == 0 || $clock_pins == 0} {
+  fail "slews on $pins data pins and $clock_pins clock pins"
 }
 say ""
-say [format "slew with scan_en free: worst %.1f ps at %s, %d of %d pins over %s ps, %d over %s ps" \
+say [format "slew with scan_en free: worst %.1f ps at %s, %d of %d data pins over %s ps, %d over %s ps" \
   [expr {$worst_slew / $unit_ps}] $worst_pin $over_limit $pins $slew_limit_ps $over_watch $slew_watch_ps]
+say [format "clock network slew: worst %.1f ps at %s, over %d pins" \
+  [expr {$worst_clock_slew / $unit_ps}] $worst_clock_pin $clock_pins]
 
 # write the excerpt
 set out [open $::env(OUT) w]
