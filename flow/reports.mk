@@ -60,7 +60,9 @@ $(EXCERPT_DIR)/%.txt: FORCE | $(SLOW_LIBS)
 	@mv $@.part $@
 
 # One-page summary of the B0 ECO against A0
-# The runs and commits name every figure of the page, so the runs must be given.
+# The runs and commits name every figure of the page, so the runs must be given. A0_REPORT and B0_REPORT
+# name the report.json of a sign-off run of each revision, for the worst slack and slew, and
+# A0_REPORT_RUN and B0_REPORT_RUN name those runs.
 A0_DEF ?= $(BUILD)/routed.def
 B0_DEF ?= $(BUILD)/b0/routed.def
 SUMMARY_LEFS ?= $(CHECK_LEFS)
@@ -68,6 +70,10 @@ A0_RUN ?=
 B0_RUN ?=
 A0_COMMIT ?= $(shell git rev-parse --short HEAD)
 B0_COMMIT ?= $(A0_COMMIT)
+A0_REPORT ?=
+B0_REPORT ?=
+A0_REPORT_RUN ?=
+B0_REPORT_RUN ?=
 B0_SUMMARY ?= doc/b0_eco.rst
 B0_TOUCHED ?= $(basename $(B0_SUMMARY))_touched.tsv
 
@@ -75,4 +81,6 @@ B0_TOUCHED ?= $(basename $(B0_SUMMARY))_touched.tsv
 b0-summary:
 	python3 scripts/b0_summary.py --a0-def $(A0_DEF) --b0-def $(B0_DEF) --lef $(SUMMARY_LEFS) \
 	  --a0-run '$(A0_RUN)' --b0-run '$(B0_RUN)' --a0-commit '$(A0_COMMIT)' --b0-commit '$(B0_COMMIT)' \
+	  $(if $(A0_REPORT),--a0-report $(A0_REPORT) --a0-report-run '$(A0_REPORT_RUN)') \
+	  $(if $(B0_REPORT),--b0-report $(B0_REPORT) --b0-report-run '$(B0_REPORT_RUN)') \
 	  --out $(B0_SUMMARY) --touched $(B0_TOUCHED)

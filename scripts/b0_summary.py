@@ -2,6 +2,7 @@
 
 import argparse
 import hashlib
+import json
 import math
 import os
 import re
@@ -264,7 +265,7 @@ def compare(a0, b0, masters):
 
 
 def compare_nets(a0, b0, touched, masters):
-    in_place = {entry[1] for entry in touched if entry[0] in ("resized", "swapped", "resized_moved")}
+    resized = {entry[1] for entry in touched if entry[0] in ("resized", "swapped", "resized_moved")}
     moved = {entry[1] for entry in touched if entry[0] in ("resized_moved", "moved")}
     counts = {"added": 0, "removed": 0, "reconnected": 0, "driver": 0, "moved_pin": 0, "rerouted": 0}
     for name, (connections, routing) in b0["nets"].items():
@@ -274,7 +275,7 @@ def compare_nets(a0, b0, touched, masters):
         old_connections, old_routing = a0["nets"][name]
         if connections != old_connections:
             counts["reconnected"] += 1
-        elif any(instance in in_place and pin in masters[b0["components"][instance][0]]["outputs"]
+        elif any(instance in resized and pin in masters[b0["components"][instance][0]]["outputs"]
                  for instance, pin in connections):
             counts["driver"] += 1
         elif any(instance in moved for instance, _ in connections):
@@ -283,6 +284,55 @@ def compare_nets(a0, b0, touched, masters):
             counts["rerouted"] += 1
     counts["removed"] = sum(1 for name in a0["nets"] if name not in b0["nets"])
     return counts
+
+
+# Sign-off figures
+SLEW_ITEM = re.compile(r"^slew/(\w+)/(\w+)$")
+SLEW_TEXT = re.compile(r"^(\d+) pins? over; worst (\S+) ([-+0-9.eE]+) ns \(at most ([-+0-9.eE]+)\)")
+SLACK_FIGURE = re.compile(r"^(setup|hold)_slack_(\w+)_([A-Z]+)_ns$")
+
+
+def read_report(path):
+    if not os.path.isfile(path):
+        raise SummaryError("no sign-off report %s" % path)
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except ValueError as error:
+        raise SummaryError("%s does not parse: %s" % (path, error))
+    figures = report.get("figures")
+    checks = report.get("checks")
+    if not isinstance(figures, dict) or not isinstance(checks, dict):
+        raise SummaryError("%s has no figures or no checks" % path)
+
+    # worst slack of each kind, with its mode and corner
+    result = {"name": report.get("name", "")}
+    for kind in ("setup", "hold"):
+        slacks = [(value, mode, corner) for key, value in figures.items()
+                  for match in [SLACK_FIGURE.match(key)] if match and match.group(1) == kind
+                  for mode, corner in [(match.group(2), match.group(3))]]
+        if not slacks:
+            raise SummaryError("%s has no %s slack figures, so its run left out the slack check" % (path, kind))
+        result[kind] = min(slacks, key=lambda entry: entry[0])
+
+    # worst slew over the modes and corners, and the count over the limit at that corner
+    electrical = checks.get("electrical")
+    if not isinstance(electrical, dict) or electrical.get("status") not in ("pass", "fail"):
+        raise SummaryError("%s has no finished electrical check" % path)
+    slews = []
+    for item in electrical.get("items", []):
+        match = SLEW_ITEM.match(item.get("name", ""))
+        if not match:
+            continue
+        text = SLEW_TEXT.match(item.get("text", ""))
+        if not text:
+            raise SummaryError("%s: unparsed slew item %s: %s" % (path, item.get("name"), item.get("text", "")[:120]))
+        slews.append((float(text.group(3)), int(text.group(1)), text.group(2), float(text.group(4)),
+                      match.group(1), match.group(2)))
+    if not slews:
+        raise SummaryError("%s has no slew items in its electrical check" % path)
+    result["slew"] = max(slews, key=lambda entry: entry[0])
+    return result
 
 
 def number(value, digits=0):
@@ -304,7 +354,7 @@ def table(header, rows, widths=None):
     return lines + [""]
 
 
-def write_page(arguments, mixes, touched, nets, a0_instances):
+def write_page(arguments, mixes, touched, nets, electrical, a0_instances):
     a0_label = "%s, %s" % (arguments.a0_run, arguments.a0_commit)
     b0_label = "%s, %s" % (arguments.b0_run, arguments.b0_commit)
     by_kind = {kind: sum(1 for entry in touched if entry[0] == kind) for kind, _, _ in KINDS}
@@ -394,6 +444,38 @@ def write_page(arguments, mixes, touched, nets, a0_instances):
     ]
     lines += table(["nets", "count (%s against %s)" % (arguments.b0_run, arguments.a0_run)], rows)
 
+    lines += ["Slew and hold", "-------------", ""]
+    if electrical is None:
+        lines += [
+            "No sign-off report was read, so worst slack and slew are not shown here. You can name the "
+            "report.json of a sign-off run of each revision with ``A0_REPORT`` and ``B0_REPORT``.",
+            "",
+        ]
+    else:
+        a0_report, b0_report = electrical
+        lines += [
+            "The figures are the sign-off command's own, read from the report of sign-off run ``%s`` on A0 "
+            "(``%s``) and of sign-off run ``%s`` on B0 (``%s``). A0 is judged with 5 ps of hold uncertainty "
+            "and a 150 ps slew limit, B0 with 10 ps and 100 ps. Each figure is the worst over both modes and "
+            "every corner that the run timed. Timing through the macros rests on their typical-only views, so "
+            "these figures are estimates."
+            % (arguments.a0_report_run, arguments.a0_report, arguments.b0_report_run, arguments.b0_report),
+            "",
+        ]
+        rows = []
+        for kind in ("setup", "hold"):
+            rows.append(["worst %s slack (ps)" % kind] + [
+                "%+.1f (%s at %s)" % (report[kind][0] * 1000.0, report[kind][1], report[kind][2])
+                for report in (a0_report, b0_report)])
+        rows.append(["worst slew (ps)"] + [
+            "%.1f at %s (%s at %s)" % (report["slew"][0] * 1000.0, report["slew"][2].replace("\\", ""),
+                                       report["slew"][4], report["slew"][5])
+            for report in (a0_report, b0_report)])
+        rows.append(["pins over the slew limit there"] + [
+            "%d over %.0f ps" % (report["slew"][1], report["slew"][3] * 1000.0) for report in (a0_report, b0_report)])
+        lines += table(["figure", "A0 (%s, sign-off run %s)" % (a0_label, arguments.a0_report_run),
+                        "B0 (%s, sign-off run %s)" % (b0_label, arguments.b0_report_run)], rows)
+
     text = []
     for line in lines:
         if line and not line.startswith((" ", ".")) and len(line) > PAGE_WIDTH:
@@ -443,6 +525,10 @@ def main():
     parser.add_argument("--b0-run", required=True)
     parser.add_argument("--a0-commit", required=True)
     parser.add_argument("--b0-commit", required=True)
+    parser.add_argument("--a0-report", default="")
+    parser.add_argument("--b0-report", default="")
+    parser.add_argument("--a0-report-run", default="")
+    parser.add_argument("--b0-report-run", default="")
     parser.add_argument("--out", required=True)
     parser.add_argument("--touched", required=True)
     arguments = parser.parse_args()
@@ -453,6 +539,13 @@ def main():
                 raise SummaryError("no %s given (--%s, or %s to make)"
                                    % (label.replace("_", " ").replace("a0", "A0").replace("b0", "B0"),
                                       label.replace("_", "-"), label.upper()))
+
+        if bool(arguments.a0_report) != bool(arguments.b0_report):
+            raise SummaryError("name the sign-off reports of both revisions or of neither")
+        for label in ("a0", "b0"):
+            if getattr(arguments, label + "_report") and not getattr(arguments, label + "_report_run").strip():
+                raise SummaryError("no sign-off run named for the %s report (--%s-report-run, or %s_REPORT_RUN "
+                                   "to make)" % (label.upper(), label, label.upper()))
 
         # read views and layouts
         masters = read_lefs(arguments.lef)
@@ -475,9 +568,17 @@ def main():
         if not touched and not any(nets.values()):
             raise SummaryError("%s and %s hold the same cells and nets" % (arguments.a0_def, arguments.b0_def))
 
+        # read the sign-off figures
+        electrical = None
+        if arguments.a0_report:
+            electrical = (read_report(arguments.a0_report), read_report(arguments.b0_report))
+            for label, report in zip(("A0", "B0"), electrical):
+                log("%s report: setup %+.1f ps, hold %+.1f ps, worst slew %.1f ps" % (
+                    label, report["setup"][0] * 1000.0, report["hold"][0] * 1000.0, report["slew"][0] * 1000.0))
+
         # write the page and the list
         write_touched(arguments, touched, a0, b0)
-        write_page(arguments, mixes, touched, nets, a0_instances)
+        write_page(arguments, mixes, touched, nets, electrical, a0_instances)
     except (SummaryError, OSError) as error:
         print("b0 summary: FAIL (%s)" % error, file=sys.stderr)
         return 1

@@ -1,5 +1,6 @@
 # B0 summary tests
 
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -250,3 +251,69 @@ def test_same_layout_twice_fails(tmp_path, layouts):
     result = run_summary(tmp_path, a0, a0)
     assert result.returncode == 1
     assert "hold the same cells and nets" in result.stderr
+
+
+def write_report(path, hold_ff, slew_text, electrical=True):
+    report = {
+        "name": path.stem,
+        "figures": {"setup_slack_func_SS_ns": 0.0098, "setup_slack_shift_SS_ns": 4.5, "hold_slack_func_FF_ns": hold_ff,
+                    "hold_slack_func_SS_ns": 0.0274, "setup_slack_ns": 0.0098, "hold_slack_ns": hold_ff},
+        "checks": {},
+    }
+    if electrical:
+        report["checks"]["electrical"] = {"status": "fail", "items": [
+            {"name": "slew/func/SS", "status": "fail", "text": slew_text},
+            {"name": "slew/func/FF", "status": "pass", "text": "0 pins over; worst u1/Y 0.061 ns (at most 0.1)"},
+            {"name": "capacitance/func/SS", "status": "pass", "text": "0 pins over; worst u1/Y 7.0 fF (at most 23.04)"},
+        ]}
+    path.write_text(json.dumps(report))
+    return path
+
+
+def test_reports_give_slack_and_slew(tmp_path, layouts):
+    a0_report = write_report(tmp_path / "a0.json", 0.0091, "0 pins over; worst u2/A 0.1482 ns (at most 0.15)")
+    b0_report = write_report(tmp_path / "b0.json", 0.0088,
+                             "8 pins over; worst mem/clk 0.1192 ns (at most 0.1), u3/A 0.1073 ns (at most 0.1)")
+    result = run_summary(tmp_path, *layouts, "--a0-report", str(a0_report), "--b0-report", str(b0_report),
+                         "--a0-report-run", "toy-signoff-a0", "--b0-report-run", "toy-signoff-b0")
+    assert result.returncode == 0
+    page = (tmp_path / "summary.rst").read_text()
+    assert "   * - worst hold slack (ps)\n     - +9.1 (func at FF)\n     - +8.8 (func at FF)\n" in page
+    assert "   * - worst setup slack (ps)\n     - +9.8 (func at SS)\n" in page
+    assert "     - 148.2 at u2/A (func at SS)\n     - 119.2 at mem/clk (func at SS)\n" in page
+    assert "   * - pins over the slew limit there\n     - 0 over 150 ps\n     - 8 over 100 ps\n" in page
+    assert "     - B0 (toy-b0, 2222222, sign-off run toy-signoff-b0)\n" in page
+
+
+def test_report_without_run_fails(tmp_path, layouts):
+    a0_report = write_report(tmp_path / "a0.json", 0.0091, "0 pins over; worst u2/A 0.09 ns (at most 0.15)")
+    b0_report = write_report(tmp_path / "b0.json", 0.0088, "0 pins over; worst u2/A 0.09 ns (at most 0.1)")
+    result = run_summary(tmp_path, *layouts, "--a0-report", str(a0_report), "--b0-report", str(b0_report),
+                         "--a0-report-run", "toy-signoff-a0")
+    assert result.returncode == 1
+    assert "no sign-off run named for the B0 report" in result.stderr
+
+
+def test_report_without_electrical_fails(tmp_path, layouts):
+    a0_report = write_report(tmp_path / "a0.json", 0.0091, "", electrical=False)
+    b0_report = write_report(tmp_path / "b0.json", 0.0088, "0 pins over; worst u2/A 0.09 ns (at most 0.1)")
+    result = run_summary(tmp_path, *layouts, "--a0-report", str(a0_report), "--b0-report", str(b0_report),
+                         "--a0-report-run", "toy-signoff-a0", "--b0-report-run", "toy-signoff-b0")
+    assert result.returncode == 1
+    assert "has no finished electrical check" in result.stderr
+
+
+def test_unparsed_slew_item_fails(tmp_path, layouts):
+    a0_report = write_report(tmp_path / "a0.json", 0.0091, "0 pins over; worst u2/A 0.09 ns (at most 0.15)")
+    b0_report = write_report(tmp_path / "b0.json", 0.0088, "worst slew 90 ps")
+    result = run_summary(tmp_path, *layouts, "--a0-report", str(a0_report), "--b0-report", str(b0_report),
+                         "--a0-report-run", "toy-signoff-a0", "--b0-report-run", "toy-signoff-b0")
+    assert result.returncode == 1
+    assert "unparsed slew item slew/func/SS" in result.stderr
+
+
+def test_one_report_fails(tmp_path, layouts):
+    a0_report = write_report(tmp_path / "a0.json", 0.0091, "0 pins over; worst u2/A 0.09 ns (at most 0.15)")
+    result = run_summary(tmp_path, *layouts, "--a0-report", str(a0_report), "--a0-report-run", "toy-signoff-a0")
+    assert result.returncode == 1
+    assert "both revisions or of neither" in result.stderr
