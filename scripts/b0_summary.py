@@ -306,7 +306,12 @@ def read_report(path):
         raise SummaryError("%s has no figures or no checks" % path)
 
     # worst slack of each kind, with its mode and corner
-    result = {"name": report.get("name", "")}
+    if not report.get("verdict"):
+        raise SummaryError("%s has no verdict, so its run did not end" % path)
+    ran = sorted(name for name, check in checks.items() if isinstance(check, dict) and check.get("status"))
+    result = {"verdict": report["verdict"],
+              "scope": "a whole run" if not report.get("not_run") else "a run of the %s checks only" % (
+                  " and ".join(ran) if len(ran) < 3 else ", ".join(ran[:-1]) + " and " + ran[-1])}
     for kind in ("setup", "hold"):
         slacks = [(value, mode, corner) for key, value in figures.items()
                   for match in [SLACK_FIGURE.match(key)] if match and match.group(1) == kind
@@ -326,7 +331,8 @@ def read_report(path):
             continue
         text = SLEW_TEXT.match(item.get("text", ""))
         if not text:
-            raise SummaryError("%s: unparsed slew item %s: %s" % (path, item.get("name"), item.get("text", "")[:120]))
+            raise SummaryError("%s: unparsed slew item %s: %s"
+                               % (path, item.get("name"), item.get("text", "")[:120]))
         slews.append((float(text.group(3)), int(text.group(1)), text.group(2), float(text.group(4)),
                       match.group(1), match.group(2)))
     if not slews:
@@ -444,7 +450,7 @@ def write_page(arguments, mixes, touched, nets, electrical, a0_instances):
     ]
     lines += table(["nets", "count (%s against %s)" % (arguments.b0_run, arguments.a0_run)], rows)
 
-    lines += ["Slew and hold", "-------------", ""]
+    lines += ["Slack and slew", "--------------", ""]
     if electrical is None:
         lines += [
             "No sign-off report was read, so worst slack and slew are not shown here. You can name the "
@@ -454,12 +460,14 @@ def write_page(arguments, mixes, touched, nets, electrical, a0_instances):
     else:
         a0_report, b0_report = electrical
         lines += [
-            "The figures are the sign-off command's own, read from the report of sign-off run ``%s`` on A0 "
-            "(``%s``) and of sign-off run ``%s`` on B0 (``%s``). A0 is judged with 5 ps of hold uncertainty "
-            "and a 150 ps slew limit, B0 with 10 ps and 100 ps. Each figure is the worst over both modes and "
-            "every corner that the run timed. Timing through the macros rests on their typical-only views, so "
-            "these figures are estimates."
-            % (arguments.a0_report_run, arguments.a0_report, arguments.b0_report_run, arguments.b0_report),
+            "The figures are the sign-off command's own, read from the report of each revision's sign-off "
+            "run. On A0 that is the run ``%s`` (``%s``), %s with the verdict SIGNOFF %s. On B0 it is the run "
+            "``%s`` (``%s``), %s with the verdict SIGNOFF %s. A0 is judged with 5 ps of hold uncertainty and a "
+            "150 ps slew limit, B0 with 10 ps and 100 ps. Each figure is the worst over both modes and every "
+            "corner that the run timed. Timing through the macros rests on their typical-only views, so these "
+            "figures are estimates."
+            % (arguments.a0_report_run, arguments.a0_report, a0_report["scope"], a0_report["verdict"],
+               arguments.b0_report_run, arguments.b0_report, b0_report["scope"], b0_report["verdict"]),
             "",
         ]
         rows = []
@@ -472,9 +480,9 @@ def write_page(arguments, mixes, touched, nets, electrical, a0_instances):
                                        report["slew"][4], report["slew"][5])
             for report in (a0_report, b0_report)])
         rows.append(["pins over the slew limit there"] + [
-            "%d over %.0f ps" % (report["slew"][1], report["slew"][3] * 1000.0) for report in (a0_report, b0_report)])
-        lines += table(["figure", "A0 (%s, sign-off run %s)" % (a0_label, arguments.a0_report_run),
-                        "B0 (%s, sign-off run %s)" % (b0_label, arguments.b0_report_run)], rows)
+            "%d over %.0f ps" % (report["slew"][1], report["slew"][3] * 1000.0)
+            for report in (a0_report, b0_report)])
+        lines += table(["figure", "A0 (%s)" % a0_label, "B0 (%s)" % b0_label], rows)
 
     text = []
     for line in lines:

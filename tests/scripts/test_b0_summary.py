@@ -224,7 +224,8 @@ def test_unknown_component_option_fails(tmp_path, layouts):
 
 def test_unplaced_component_fails(tmp_path, layouts):
     a0, b0 = layouts
-    b0.write_text(b0.read_text().replace("hold1 BUFx2_ASAP7_75t_R + PLACED ( 8000 0 ) N", "hold1 BUFx2_ASAP7_75t_R + UNPLACED"))
+    placed = "hold1 BUFx2_ASAP7_75t_R + PLACED ( 8000 0 ) N"
+    b0.write_text(b0.read_text().replace(placed, "hold1 BUFx2_ASAP7_75t_R + UNPLACED"))
     result = run_summary(tmp_path, a0, b0)
     assert result.returncode == 1
     assert "hold1 is unplaced" in result.stderr
@@ -256,15 +257,19 @@ def test_same_layout_twice_fails(tmp_path, layouts):
 def write_report(path, hold_ff, slew_text, electrical=True):
     report = {
         "name": path.stem,
-        "figures": {"setup_slack_func_SS_ns": 0.0098, "setup_slack_shift_SS_ns": 4.5, "hold_slack_func_FF_ns": hold_ff,
-                    "hold_slack_func_SS_ns": 0.0274, "setup_slack_ns": 0.0098, "hold_slack_ns": hold_ff},
+        "verdict": "FAIL",
+        "not_run": ["bench"],
+        "figures": {"setup_slack_func_SS_ns": 0.0098, "setup_slack_shift_SS_ns": 4.5,
+                    "hold_slack_func_FF_ns": hold_ff, "hold_slack_func_SS_ns": 0.0274,
+                    "setup_slack_ns": 0.0098, "hold_slack_ns": hold_ff},
         "checks": {},
     }
     if electrical:
         report["checks"]["electrical"] = {"status": "fail", "items": [
             {"name": "slew/func/SS", "status": "fail", "text": slew_text},
             {"name": "slew/func/FF", "status": "pass", "text": "0 pins over; worst u1/Y 0.061 ns (at most 0.1)"},
-            {"name": "capacitance/func/SS", "status": "pass", "text": "0 pins over; worst u1/Y 7.0 fF (at most 23.04)"},
+            {"name": "capacitance/func/SS", "status": "pass",
+             "text": "0 pins over; worst u1/Y 7.0 fF (at most 23.04)"},
         ]}
     path.write_text(json.dumps(report))
     return path
@@ -282,7 +287,10 @@ def test_reports_give_slack_and_slew(tmp_path, layouts):
     assert "   * - worst setup slack (ps)\n     - +9.8 (func at SS)\n" in page
     assert "     - 148.2 at u2/A (func at SS)\n     - 119.2 at mem/clk (func at SS)\n" in page
     assert "   * - pins over the slew limit there\n     - 0 over 150 ps\n     - 8 over 100 ps\n" in page
-    assert "     - B0 (toy-b0, 2222222, sign-off run toy-signoff-b0)\n" in page
+    assert "     - B0 (toy-b0, 2222222)\n" in page
+    text = " ".join(page.split())
+    assert "the run ``toy-signoff-b0`` (``%s``), a run of the electrical checks only" % b0_report in text
+    assert "only with the verdict SIGNOFF FAIL" in text
 
 
 def test_report_without_run_fails(tmp_path, layouts):
