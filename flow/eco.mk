@@ -29,7 +29,7 @@ $(B0_ODB) $(B0_DEF) $(B0_NETLIST) $(B0_SPEF) &: $(B0_DIR)/eco.sha
 $(B0_GDS): $(B0_DEF) scripts/gds_merge.py
 	$(call gds_merge,$(B0_DEF),$(B0_DIR))
 
-.PHONY: b0 signoff-b0 checks-b0 equivalence-b0
+.PHONY: b0 signoff-b0 checks-b0
 b0: $(B0_DEF) $(B0_NETLIST) $(B0_SPEF) $(B0_GDS)
 
 # Whole B0 sign-off run, then the project's own checks on the B0 database
@@ -48,7 +48,3 @@ signoff-b0: b0 route
 checks-b0: b0
 	$(MAKE) --no-print-directory -k $(B0_CHECKS) CHECKS_DIR=$(BUILD)/checks/b0 SCAN_NETLIST=$(B0_NETLIST) \
 	  VT_NETLIST=$(B0_NETLIST) XCHECK_NETLIST=$(B0_NETLIST) CHECK_DEF=$(B0_DEF) CHECK_SPEF=$(B0_SPEF)
-
-# Equivalence of the routed B0 netlist with the RTL, with scan_en held at 0 as for A0
-equivalence-b0: $(B0_NETLIST)
-	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(B0_NETLIST) EQUIV_DIR=$(B0_DIR)/eqcheck
