@@ -239,6 +239,46 @@ does not give the figure.
      - 0
      - 20,535
      - signoff.rst
+   * - groups-a0
+     - A0 database rebuilt at 0ccb5a2, the flow's extraction, B0 constraints
+     - ``make b0-groups`` in both modes (899f22e), no sign-off
+     - \-
+     - \-
+     - 0 endpoints under 0 (FF, 10 ps)
+     - \-
+     - \-
+     - \-
+     - b0_eco.rst
+   * - b0-try1
+     - B0 ECO of f9f72a8 on that database
+     - ``--only slack,electrical,frozen,goals`` (no sign-off)
+     - +15.1 (sign-off)
+     - 0
+     - +8.8 (sign-off, FF, 10 ps)
+     - \-
+     - \-
+     - 416 cells added, 47 moved
+     - b0_eco.rst
+   * - b0-try2
+     - B0 ECO of 2da102d on that database
+     - ``--only slack,electrical,frozen,goals`` (no sign-off)
+     - +8.2 (sign-off)
+     - 0
+     - +8.8 (sign-off, FF, 10 ps)
+     - \-
+     - \-
+     - 20,738 (471 cells added, 0 moved)
+     - b0_eco.rst
+   * - b0-route2
+     - b0-try2's database
+     - ``--only routing,antenna,placement`` (no sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (sign-off: no open, short or rule violation)
+     - \-
+     - b0_eco.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the

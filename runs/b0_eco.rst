@@ -1,0 +1,190 @@
+B0 hold and slew ECO
+====================
+
+B0 is the routed A0 database after a scripted ECO for the B0 limits of the Mannheim-FEC specification
+(Revisions): hold uncertainty 10 ps in place of 5 ps, and data transitions of at most 100 ps in place of
+150 ps. The clock tree, the macros, the pins and the outline are frozen, and at most 3% of the A0 instances
+may be added or moved. The start is the A0 database ``route-10`` as the flow of 0ccb5a2 rebuilds it
+(``routed.odb``, ``routed.spef``), and the ECO is ``make b0`` (``flow/mannheim_fec/eco_b0.tcl``). Every timing
+figure rests on the macros' typical-only views, so every one is an estimate.
+
+
+What A0 shows
+-------------
+
+Run ``groups-a0`` is ``make b0-groups`` (commit 899f22e) on the A0 DEF and the flow's extraction, once in each
+B0 mode. It reads slew at SS with ``scan_en`` free, as sign-off judges slew, and hold at FF. Both modes give
+the same 509 data nets with a pin over 100 ps, worst 149.9 ps, and no hold endpoint under 0 with the 10 ps
+uncertainty. That run read instance pins only. The ECO's own reading of A0 (``make b0``, commit 2da102d), in
+one session with both corners, takes the ports in as well and finds 505 nets, one of them the port
+``scan_out[9]`` at 106.9 ps. The worst hold slack in that session is +6.2 ps at FF with the 10 ps
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - nets over 100 ps
+     - what the nets are
+   * - weak drivers
+     - 366
+     - nets under 100 um with at most 16 loads on a weak cell: 149 on the QN of an ``SDFHx1`` scan flop, most
+       of the rest on ``INVx1`` to ``INVx3`` and ``BUFx2`` to ``BUFx3``
+   * - macro pins
+     - 96
+     - nets into SRAM macro inputs, 84 of them with the macro as the only load, 58 driven by a hold buffer
+       (``BUFx2``) and 33 by an ``INVx1`` or ``INVx2``, 2 to 115 um long
+   * - ``scan_en`` tree
+     - 47
+     - repeaters of the scan enable tree, ``BUFx2`` to ``BUFx5`` and ``INVx1`` to ``INVx4`` with 5 to 17
+       loads, worst 149.9 ps
+   * - ports
+     - 1
+     - ``scan_out[9]``, whose port buffer ``output362`` stands 95 um from its pin (ECO reading only)
+   * - high fanout, long nets
+     - 0
+     - no net with more than 16 loads and no net longer than 100 um without a macro load is over the limit
+
+::
+
+     slew     group    loads   length  net, driver
+    149.9 scan_en      8      9.8  net2075, rebuffer2075 INVx1_ASAP7_75t_R
+    140.7 driver       3      2.5  _018483_, u_data_side.u_bank_arbiter.correction_bus\[38\]$_DFFE_PP_ SDFHx1_ASAP7_75t_R
+    121.1 macro        1     19.7  _031247_, _127170_ INVx1_ASAP7_75t_R
+
+Two clock nets of A0 also have loads over 100 ps in the ECO's reading: ``clknet_3_0_0_clk`` (103.8 ps at
+the inputs of nine clock buffers) and ``clknet_leaf_220_clk`` (115.5 ps at the clock pin of data bank 8, at
+the end of a 115 um leaf wire from ``clkbuf_leaf_220_clk``).
+
+
+What the ECO does
+-----------------
+
+Every group is a driver too weak for its net, so every group is first given a stronger driver in place:
+the same cell at a faster threshold voltage, which keeps the footprint and the wires, and then a larger
+size where the row has room beside the cell. The scan flops take their LVT or SLVT twin, or a larger
+``SDFH``, although synthesis may not use them. The ``scan_en`` repeaters and the drivers of the macro pins
+are handled alike, with the case analysis on ``scan_en`` lifted. A stronger driver is kept only if it brings
+its net under 90 ps, leaves its input net under 90 ps and keeps 5 ps of setup slack at its inputs (or what
+they had). The port net gets a buffer halfway between its port buffer and its pin, because neither a
+stronger driver nor ``repair_design`` shortens a routed wire of 95 um. The nets that no single cell cures
+are buffered by ``repair_design`` at a 10% slew margin, resizing only within a footprint. Hold is then
+repaired to 3 ps over the 10 ps uncertainty, because the faster drivers take hold slack and the sign-off
+extraction read hold about 1.5 ps lower than the flow's on A0.
+
+The repair runs in rounds on the extraction of the round before, since the buffers of a round are sized on
+estimated wires and each reroute moves some neighbouring wires. Every A0 cell is locked while the new cells
+are placed, and only the nets of new and resized cells are routed again, so the clock nets keep their A0
+wires.
+
+The clock tree is frozen, so the ECO leaves the two slow clock nets as they are. Wires of twice the width
+and spacing on both (an ECO version between ``b0-try1`` and ``b0-try2``, not committed) made them slower,
+105.9 and 126.3 ps.
+
+
+Tries
+-----
+
+Each try is ``make b0`` and then ``signoff run signoff/mannheim_fec_b0.toml -D build=build -j 4 --only
+slack,electrical,frozen,goals`` into ``build/signoff/b0_tryN``, and ``--only routing,antenna,placement``
+into ``build/signoff/b0_routeN``. The figures of the tries are sign-off's, at SS, TT and FF in both modes,
+on its own extraction. The A0 column is the ECO's reading of A0 in the flow's session and ``timing-2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - ``b0-try1`` (f9f72a8)
+     - ``b0-try2`` (2da102d)
+   * - worst data slew, SS
+     - 149.9 ps (``groups-a0``)
+     - 107.3 ps (``scan_out[9]``)
+     - under 100 ps
+   * - data nets over 100 ps, SS
+     - 509 (``groups-a0``), 505 with the port (ECO)
+     - 1 (``scan_out[9]``)
+     - 0
+   * - clock pins over 100 ps, SS
+     - on 2 nets, worst 115.5 ps (ECO reading)
+     - 7, worst 119.2 ps (data bank 8's ``clk``)
+     - 7, worst 119.3 ps (the same pins)
+   * - hold WNS at FF with 10 ps, both modes
+     - +6.2 ps (ECO session); about +4.1 ps (``timing-2`` with 5 ps more uncertainty)
+     - +8.8 ps
+     - +8.8 ps
+   * - setup WNS at SS, func / shift
+     - +9.8 / +4,516.5 ps (``timing-2``)
+     - +15.1 / +4,516.6 ps
+     - +8.2 / +4,516.6 ps
+   * - setup WNS at FF, func / shift
+     - +144.9 / +4,723.2 ps (``timing-2``)
+     - +144.9 / +4,723.4 ps
+     - +144.5 / +4,723.4 ps
+   * - cells added / moved (share of 146,149)
+     - \-
+     - 416 / 47 (0.32%)
+     - 471 / 0 (0.32%)
+   * - cells resized / swapped in place
+     - \-
+     - 1,890 together
+     - 299 / 1,554 (1,853 together)
+   * - nets rerouted
+     - \-
+     - 3,306
+     - 3,456
+   * - SLVT share
+     - 3.6% (5,213 of 146,149)
+     - not measured
+     - 3.8% (5,544 of 146,620), ``check-vt`` PASS
+   * - hold buffers (``hold<N>``)
+     - 2,193
+     - not counted
+     - 2,407, 0.93% of the cell area, ``check-hold-buffers`` PASS
+
+``b0-try1`` failed frozen placement on 47 resized cells that legalization had moved (``_121654_`` from
+301.644 173.61 MX to 301.644 173.88 R0 among them), and electrical on eight pins at SS:
+
+::
+
+    g_data_bank[8].u_bank.u_macro/clk       0.100000    0.119241   -0.019241 (VIOLATED)
+    scan_out[9]                             0.100000    0.107272   -0.007272 (VIOLATED)
+    clkbuf_leaf_31_clk/A                    0.100000    0.103977   -0.003977 (VIOLATED)
+
+Its slew search had read instance pins only, so the port net was never seen. ``b0-try2`` takes a larger size
+only where the row has room and takes back a repair's resize that has none, reads the ports too and buffers
+the port net. Its frozen check passes with placement kept and no exception, and no data pin is over 100 ps.
+Its electrical check still fails on seven clock pins at SS (one at TT and FF): the clock pin of data bank 8
+and the inputs of six of the clock buffers that ``clkbuf_3_0_0_clk`` drives. ``b0-route2`` passed routing
+(no open among 151,824 signal nets, no short, no rule violation, nothing above M7) and placement (legal,
+every cell within 12.42 um of a tap), and antenna is not applicable, since the kit has no antenna rules.
+
+
+What still fails
+----------------
+
+Sign-off holds clock pins to the 100 ps limit as well. The B0 constraints set it on the clocks' data paths
+(``set_max_transition -data_path 100 [all_clocks]``), but sign-off judges the inputs of clock buffers and the
+macros' clock pins against it too, as b0-try1 and b0-try2 show. Both slow clock nets are A0's, and the
+frozen tree leaves no cell to change. ``clkbuf_3_0_0_clk`` (``BUFx4_ASAP7_75t_L``) drives nine clock buffers
+at 103.8 ps (104.0 ps in sign-off), and an early ECO version that sized it up to ``BUFx5`` by mistake read
+87.1 ps. ``clkbuf_leaf_220_clk`` (``BUFx12f``) drives a 115 um leaf wire to data bank 8, which arrives at
+115.5 ps (119.3 ps in sign-off). Wider wires made both slower. B0 therefore needs either the clock tree's
+freeze lifted for these two nets, or the specification's "data transition" read to exclude clock pins,
+which the timer cannot express in an SDC.
+
+
+What was run and what was not
+-----------------------------
+
+- Run: ``groups-a0`` in both modes; ``make b0`` for every ECO version; ``b0-try1``, ``b0-try2`` and
+  ``b0-route2`` (sign-off with ``--only``); ``make check-vt VT_NETLIST=build/b0/routed.v`` and ``make
+  check-hold-buffers CHECK_DEF=build/b0/routed.def`` on the ``b0-try2`` database.
+- Not run: a whole B0 sign-off, so the GDS, DRC, LVS, IR drop, equivalence, the clock checks and the record
+  of B0 are unjudged; the rest of ``make checks-b0`` (scan shift, four-state netlist, clock tree) and ``make
+  equivalence-b0``; the hand-off of B0 (``make handoff REVISION=b0``). No route check was run on
+  ``b0-try1``.
+- The goals check errs in every ``--only`` run, because the bench and die area goals of the limits need
+  checks that were left out. The 3% goal itself passed in both tries.
+- The ECO's slew figures come from the flow's extraction. Sign-off's extraction read the same nets within a
+  few ps, and the 90 ps target left no data pin over 100 ps there.
