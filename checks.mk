@@ -100,7 +100,18 @@ GROUPS_DEF ?= $(ROUTED_DEF)
 GROUPS_SPEF ?= $(ROUTED_SPEF)
 GROUPS_MODE ?= func
 GROUPS_NAME ?= a0
+GROUPS_JUDGE ?= 0
 b0-groups: | $(SLOW_LIBS)
 	$(call run_check,LEF="$(CHECK_LEFS)" DEF=$(GROUPS_DEF) SPEF=$(GROUPS_SPEF) SDC=constraints/b0/$(GROUPS_MODE).sdc \
-	  LIBERTY_FAST="$(FAST_LIBS)" LIBERTY_SLOW="$(SLOW_LIBS)" SLEW_LIMIT_PS=100 LONG_NET_UM=100 HIGH_FANOUT=16 \
+	  LIBERTY_FAST="$(FAST_LIBS)" LIBERTY_SLOW="$(SLOW_LIBS)" SLEW_LIMIT_PS=100 LONG_NET_UM=100 HIGH_FANOUT=16 JUDGE=$(GROUPS_JUDGE) \
 	  OUT=$(CHECKS_DIR)/b0_groups_$(GROUPS_NAME)_$(GROUPS_MODE).txt $(CHECK_OPENROAD) scripts/slew_hold_groups.tcl,b0_groups_$(GROUPS_NAME)_$(GROUPS_MODE))
+
+# Data slew and hold of the B0 layout under the B0 limits, in both modes
+# This stands in for the sign-off electrical check's slew items on B0, which hold the frozen clock network to
+# the data limit as well (signoff/pending).
+.PHONY: check-b0-slew
+check-b0-slew:
+	@status=0; for mode in func shift; do \
+	  $(MAKE) --no-print-directory b0-groups GROUPS_DEF=$(BUILD)/b0/routed.def GROUPS_SPEF=$(BUILD)/b0/routed.spef \
+	    GROUPS_NAME=b0 GROUPS_MODE=$$mode GROUPS_JUDGE=1 || status=1; \
+	done; exit $$status

@@ -185,4 +185,14 @@ progress [format "%d nets over %s ps (%s), %d hold endpoints under 0, written to
 if {[llength [sta::endpoints]] == 0} {
   fail "no endpoint timed"
 }
+
+# judge the layout when asked
+# As a check, no data net may be over the limit and no endpoint under 0.
+if {[info exists ::env(JUDGE)] && $::env(JUDGE) eq "1"} {
+  if {[llength $slew_lines] > 0 || [llength $hold_lines] > 0} {
+    fail [format "%d data nets over %s ps, worst %.1f ps; %d hold endpoints under 0" [llength $slew_lines] \
+      $slew_limit_ps [expr {[llength $slew_lines] ? [lindex $slew_lines 0 0] : 0.0}] [llength $hold_lines]]
+  }
+  puts "$label: PASS (no data net over $slew_limit_ps ps, no hold endpoint under 0)"
+}
 exit 0
