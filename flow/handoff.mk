@@ -1,6 +1,6 @@
 # Hand-off views
 
-# Included by the top Makefile after the flow and the checks. REVISION names the database: a0 is the flow's
+# Included by the top Makefile after the flow, the ECO and the checks. REVISION names the database: a0 is the flow's
 # own routed layout in $(BUILD), and any other revision is read from $(BUILD)/<revision>, with its
 # constraints from constraints/<revision> where that folder exists.
 
@@ -26,8 +26,14 @@ HANDOFF_SPEF = $(HANDOFF_DIR)/mannheim_fec.spef
 HANDOFF_SDCS = $(HANDOFF_DIR)/mannheim_fec_func.sdc $(HANDOFF_DIR)/mannheim_fec_shift.sdc
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDCS)
 
+# Build and check the views of both revisions, or of the one named by REVISION on the command line
+HANDOFF_REVISIONS ?= $(if $(filter command line,$(origin REVISION)),$(REVISION),a0 b0)
+
 .PHONY: handoff handoff-views check-handoff
-handoff: check-handoff
+handoff:
+	@status=0; for revision in $(HANDOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory check-handoff REVISION=$$revision || status=1; \
+	done; exit $$status
 
 handoff-views: $(HANDOFF_VIEWS)
 
