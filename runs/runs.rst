@@ -279,6 +279,16 @@ does not give the figure.
      - 0 (sign-off: no open, short or rule violation)
      - \-
      - b0_eco.rst
+   * - b0-elec3
+     - b0-try2's database, clock networks given 150 ps beside the 100 ps data limit (178612d)
+     - ``--only electrical`` (no sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - b0_eco.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the
