@@ -12,10 +12,10 @@ figure rests on the macros' typical-only views, so every one is an estimate.
 What A0 shows
 -------------
 
-Run ``groups-a0`` is ``make b0-groups`` (commit 899f22e) on the A0 DEF and the flow's extraction, once in each
+Run ``groups-a0`` is ``make b0-groups`` (commit d710d46) on the A0 DEF and the flow's extraction, once in each
 B0 mode. It reads slew at SS with ``scan_en`` free, as sign-off judges slew, and hold at FF. Both modes give
 the same 509 data nets with a pin over 100 ps, worst 149.9 ps, and no hold endpoint under 0 with the 10 ps
-uncertainty. That run read instance pins only. The ECO's own reading of A0 (``make b0``, commit 2da102d), in
+uncertainty. That run read instance pins only. The ECO's own reading of A0 (``make b0``, commit d480109), in
 one session with both corners, takes the ports in as well and finds 505 nets, one of them the port
 ``scan_out[9]`` at 106.9 ps. The worst hold slack in that session is +6.2 ps at FF with the 10 ps
 uncertainty.
@@ -95,8 +95,8 @@ on its own extraction. The A0 column is the ECO's reading of A0 in the flow's se
 
    * - figure
      - A0
-     - ``b0-try1`` (f9f72a8)
-     - ``b0-try2`` (2da102d)
+     - ``b0-try1`` (f881aca)
+     - ``b0-try2`` (d480109)
    * - worst data slew, SS
      - 149.9 ps (``groups-a0``)
      - 107.3 ps (``scan_out[9]``)

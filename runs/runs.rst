@@ -241,7 +241,7 @@ does not give the figure.
      - signoff.rst
    * - groups-a0
      - A0 database rebuilt at 0ccb5a2, the flow's extraction, B0 constraints
-     - ``make b0-groups`` in both modes (899f22e), no sign-off
+     - ``make b0-groups`` in both modes (d710d46), no sign-off
      - \-
      - \-
      - 0 endpoints under 0 (FF, 10 ps)
@@ -250,7 +250,7 @@ does not give the figure.
      - \-
      - b0_eco.rst
    * - b0-try1
-     - B0 ECO of f9f72a8 on that database
+     - B0 ECO of f881aca on that database
      - ``--only slack,electrical,frozen,goals`` (no sign-off)
      - +15.1 (sign-off)
      - 0
@@ -260,7 +260,7 @@ does not give the figure.
      - 416 cells added, 47 moved
      - b0_eco.rst
    * - b0-try2
-     - B0 ECO of 2da102d on that database
+     - B0 ECO of d480109 on that database
      - ``--only slack,electrical,frozen,goals`` (no sign-off)
      - +8.2 (sign-off)
      - 0
