@@ -209,10 +209,11 @@ and ``make check-handoff`` checks the views that exist.
 Revisions
 ~~~~~~~~~
 
-``REVISION`` names the database, ``a0`` by default. A0 is read from the flow's own routed files in
+``make handoff`` builds and checks the views of A0 and then of B0, each in a make of its own, and
+``make handoff REVISION=b0`` those of one revision. A0 is read from the flow's own routed files in
 ``$(BUILD)``. Any other revision is read from ``$(BUILD)/<revision>`` (``routed.odb``, ``routed.v``,
 ``routed.spef`` and ``mannheim_fec.gds``), with its constraints from ``constraints/<revision>`` where that
-folder exists, so ``make handoff REVISION=b0`` builds the B0 views once the ECO has written them. You can
+folder exists, so the B0 views come from the database that ``make b0`` writes, which make builds first. You can
 override the folder (``HANDOFF_SOURCE``) and each mode's SDC (``HANDOFF_FUNC_SDC``, ``HANDOFF_SHIFT_SDC``).
 
 The views depend on the routed files alone, but make still follows those files back through the flow's
@@ -287,7 +288,26 @@ Each check was seen to fail on a bad input: the router's own abstract (M8 and M9
 abstract without ``VDD``, the SS view given as the FF view (0 of 736 arrivals faster), and the SPEF of
 an earlier trim round (2,154 drivers without parasitics).
 
-For A0 (run ``route-7``), ``make handoff`` at commit 2c2c55e built views that passed every check. The
-latest clock to output is 663.4 ps at SS, 479.3 ps at TT and 377.8 ps at FF. TT arrivals are 0.71 to 0.74 of
-SS, and FF arrivals 0.76 to 0.81 of TT. On four threads the abstract took 9 s, each timing view 16 to 17 s
-and the whole target 8.5 minutes, most of it in the checks that time the whole netlist in each mode.
+``make handoff`` at commit 7e7fb7e, on a copy of the build folder of a fresh clone of 178612d (A0 as
+``route-10``, B0 as the ECO of that clone), built the views of both revisions, and every check passed. The
+latest clock to output of each view is below. TT arrivals are 0.70 to 0.74 of SS in both revisions, and FF
+arrivals 0.76 to 0.80 of TT. Each netlist links with 146,173 instances (A0) and 146,644 (B0) and 411 ports.
+On four threads each abstract took 7 to 31 s and each timing view 12 to 40 s, and the checks that time the
+whole netlist in each mode took most of the run. The views rest on the macros' typical-only views, so these
+figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - SS
+     - TT
+     - FF
+   * - A0
+     - 694.4 ps
+     - 504.0 ps
+     - 397.5 ps
+   * - B0
+     - 691.5 ps
+     - 501.7 ps
+     - 395.6 ps
