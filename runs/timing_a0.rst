@@ -15,8 +15,9 @@ A fresh clone of commit dae6716 rebuilt ``route-10`` with ``make signoff TOOL_TH
 the figures of the ``route-10`` record (setup +0.24 ps, hold +13.66 ps, 7 tracks of overflow on 7 gcell
 edges). The sign-off run of that clone was stopped before it had extracted the layout. A second clone of
 dae6716 rebuilt the routed DEF and SPEF byte for byte, and its sign-off run extracted the layout at SS and
-FF (two identical files, since ASAP7 has one set of RC rules). That sign-off run was then restarted, and
-when this record was written it had reported slack at SS and FF in both modes but given no verdict.
+FF (two identical files, since ASAP7 has one set of RC rules). That sign-off run was then restarted and
+stopped before its verdict. The whole run ``signoff-5``, in a fresh clone of 0ccb5a2, reports the same worst
+slack in every mode at SS, TT and FF and ends in SIGNOFF PASS (signoff.rst).
 
 .. list-table::
    :header-rows: 1
