@@ -322,7 +322,7 @@ def read_report(path):
 
     # worst slew over the modes and corners, and the count over the limit at that corner
     electrical = checks.get("electrical")
-    if not isinstance(electrical, dict) or electrical.get("status") not in ("pass", "fail"):
+    if not isinstance(electrical, dict) or electrical.get("status") not in ("pass", "fail", "open"):
         raise SummaryError("%s has no finished electrical check" % path)
     slews = []
     for item in electrical.get("items", []):
