@@ -188,17 +188,31 @@ freeze allows, are not tried yet. The router's clock layer range serves only clo
 register or macro clock pin, so it could take ``clknet_3_0_0_clk`` higher but not the leaf wire to data bank 8.
 
 
+The final B0
+------------
+
+A fresh clone of 178612d rebuilt A0 (``route-10``) and then B0 with ``make signoff-b0``. Its ECO (``b0-1``,
+3.6 minutes on eight threads) wrote a DEF byte for byte that of ``b0-try2``, with the same 471 cells added,
+none moved, 299 resized and 1,554 swapped in place. Its whole sign-off run ``signoff-6`` is recorded in
+signoff.rst, and it ended in SIGNOFF OPEN.
+
+On a copy of that clone's build folder, ``make checks-b0 equivalence-b0`` passed every check of B0: the scan
+shift through all 16 chains, the four-state run of the routed netlist, the Vt mix (SLVT 3.8% of 146,620
+cells), the hold buffers (2,407, 191.1 um2, 0.93% of the cell area), the clock tree (clk skew 46.3 ps over
+22,548 registers, aclk offset +15.4 ps, macro leads +35.9 to +54.0 ps), ``check-b0-slew`` (no data net over
+100 ps and no hold endpoint under 0, in both modes) and the equivalence of the B0 netlist with the RTL.
+``check-b0-slew`` failed on the A0 database, as it must: 508 data nets over 100 ps in func, worst 149.9 ps.
+
+
 What was run and what was not
 -----------------------------
 
-- Run: ``groups-a0`` in both modes; ``make b0`` for every ECO version; ``b0-try1``, ``b0-try2`` and
-  ``b0-route2`` (sign-off with ``--only``); ``make check-vt VT_NETLIST=build/b0/routed.v`` and ``make
-  check-hold-buffers CHECK_DEF=build/b0/routed.def`` on the ``b0-try2`` database.
-- Not run: a whole B0 sign-off, so the GDS, DRC, LVS, IR drop, equivalence, the clock checks and the record
-  of B0 are unjudged; the rest of ``make checks-b0`` (scan shift, four-state netlist, clock tree) and ``make
-  equivalence-b0``; the hand-off of B0 (``make handoff REVISION=b0``). No route check was run on
-  ``b0-try1``.
+- Run: ``groups-a0`` in both modes; ``make b0`` for every ECO version; ``b0-try1``, ``b0-try2``,
+  ``b0-route2`` and ``b0-elec3`` (sign-off with ``--only``); ``b0-1`` and its whole sign-off run
+  ``signoff-6``; ``make checks-b0 equivalence-b0`` and ``make handoff`` on copies of that build folder;
+  ``timing-b0-1`` (timing_b0.rst).
+- Not run: the ECO with the two slow clock nets on higher layers. No route check was run on ``b0-try1``.
 - The goals check errs in every ``--only`` run, because the bench and die area goals of the limits need
-  checks that were left out. The 3% goal itself passed in both tries.
+  checks that were left out. The 3% goal itself passed in every try and in ``signoff-6``.
 - The ECO's slew figures come from the flow's extraction. Sign-off's extraction read the same nets within a
-  few ps, and the 90 ps target left no data pin over 100 ps there.
+  few ps, and the 90 ps target left no data pin over 100 ps there (worst 95.4 ps at SS in ``timing-b0-1``).

@@ -289,6 +289,37 @@ does not give the figure.
      - \-
      - \-
      - b0_eco.rst
+   * - b0-1
+     - ``make b0`` (ECO of d480109) on route-10, both rebuilt in a fresh clone of 178612d; DEF byte for byte
+       that of b0-try2
+     - B0 routed, filled, GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20,568 (471 cells added, 0 moved)
+     - b0_eco.rst
+   * - signoff-6
+     - b0-1, configuration of 178612d
+     - whole B0 sign-off run to its verdict (``make signoff-b0``), SIGNOFF OPEN
+     - +8.2 (sign-off)
+     - 0
+     - +8.8 (sign-off, FF, 10 ps)
+     - \-
+     - 0
+     - 20,568
+     - signoff.rst
+   * - timing-b0-1
+     - b0-1 on signoff-6's extraction
+     - timing excerpt (``make timing-excerpt REVISION=b0``, 7e7fb7e), no sign-off
+     - +8.2 (excerpt)
+     - 0 (excerpt)
+     - +8.8 (excerpt, FF, 10 ps)
+     - \-
+     - \-
+     - \-
+     - timing_b0.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the

@@ -470,3 +470,98 @@ same database with the routed netlist, and all passed:
    * - clock tree
      - PASS, clk mean insertion 373.4 ps, skew 46.4 ps over 22,548 registers; aclk 388.5 ps, offset +15.1 ps;
        macro leads +35.8 to +53.8 ps
+
+
+Whole B0 run on b0-1
+--------------------
+
+Run ``signoff-6`` is ``make signoff-b0 TOOL_THREADS=8 B0_SIGNOFF_OPTIONS="--record -j 14"`` in a fresh clone of
+commit 178612d, on a copy of the A0 flow's build folder of ``signoff-5`` (the same flow files, so the same
+``route-10``). Its ``make b0`` wrote the B0 database ``b0-1`` (b0_eco.rst), and ``signoff run
+signoff/mannheim_fec_b0.toml`` ran to its verdict in 2 h 10 min. It added the B0 rows of ``runs/signoff.csv``,
+which is committed as the command wrote it.
+
+::
+
+    PASS  bench        16 of 16 items passed, 119 s
+    PASS  equiv        6 of 6 items passed, 428 s
+    PASS  frozen       7 of 7 items passed, 817 s
+    PASS  rtl          7 of 7 items passed, 1209 s
+    PASS  drc          3 of 3 items passed, 1717 s
+    OPEN  electrical   7 of 13 items passed, 4098 s
+            fail slew/func/SS: 7 pins over; worst g_data_bank[8].u_bank.u_macro/clk 0.1193 ns (at most 0.1),
+                 clkbuf_leaf_31_clk/A 0.104 ns (at most 0.1) [open: tool: ...]
+            fail slew/func/TT: 1 pins over; worst g_data_bank[8].u_bank.u_macro/clk 0.112 ns (at most 0.1)
+            fail slew/func/FF: 1 pins over; worst g_data_bank[8].u_bank.u_macro/clk 0.1081 ns (at most 0.1)
+    PASS  slack        36 of 36 items passed, 4111 s
+    PASS  power        4 of 4 items passed, 4557 s
+    PASS  clocks       16 of 16 items passed, 6485 s
+    PASS  ir           2 of 2 items passed, 7103 s
+    PASS  routing      5 of 5 items passed, 7816 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN mannheim_fec_b0 (not signed off): 28 passed; open: electrical; not applicable: antenna,
+      rebuilt, levels, faults, record
+
+The verdict is SIGNOFF OPEN, so B0 is not signed off. The only open check is electrical, on its six slew
+items (func and shift at SS, TT and FF), which fail on clock pins of the frozen tree alone: the clock pin of
+data bank 8 at every corner, and at SS also the inputs of six clock buffers on ``clknet_3_0_0_clk``. No data
+pin is over 100 ps. The constraints give the clock paths 150 ps and the data paths 100 ps, and the check still
+holds the clock pins to 100 ps (``b0-elec3`` in b0_eco.rst), so the items stand in ``signoff/pending`` as a
+fault of the command, and ``make check-b0-slew`` stands in for the data pins. The capacitance items and the
+port buffers pass.
+
+Every other check passed: lock, size, design, bench (16 of 16), structure, coverage, equiv, mutants, gatesim
+(24 of 24), frozen (7 of 7: ports, pins, pin order, outline, clock tree, logic and placement unchanged, 471
+cells added, 1,853 resized, none moved or removed), crossings, placement, lvs, rtl, drc (0 markers in the
+judged rules), grid, power (210.9 mW at TT), parasitics, slack (36 of 36), corners, clocks (16 of 16), sdc (23
+of 23), constrained (19 of 19), exceptions (3 of 3), macros (11 of 11), ir, routing (0 opens of 151,824
+signal nets, 0 shorts, 0 rule violations) and goals (4 of 4, the 3% bound at 0.32%). Antenna, levels,
+faults, rebuilt and record were not applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst node
+     - mean drop
+     - nodes over 3%
+   * - VDD
+     - 10.79 mV (1.54%), ``g_data_bank[4].u_bank.u_macro``
+     - 1.68 mV (0.24%)
+     - 0
+   * - VSS
+     - 10.71 mV (1.53%), ``g_data_bank[6].u_bank.u_macro``
+     - 1.70 mV (0.24%)
+     - 0
+
+The slack of the sign-off timing of B0, with 10 ps hold uncertainty and the macros' typical-only views
+(estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +8.2 ps
+     - +28.8 ps
+     - +102.7 ps
+     - +19.4 ps
+     - +144.5 ps
+     - +8.8 ps
+   * - shift
+     - +4,516.6 ps
+     - +28.8 ps
+     - +4,662.3 ps
+     - +19.4 ps
+     - +4,723.4 ps
+     - +8.8 ps
+
+``make signoff-b0`` then runs the project's own checks on B0. That run was stopped with the session before
+they had reported, so they were run instead on a copy of the same build folder with ``make checks-b0
+equivalence-b0``, and all passed (b0_eco.rst, The final B0).
