@@ -97,7 +97,8 @@ proc pad_macro_clock {leaf clock_pin aim tag} {
   return $miss
 }
 
-# Each macro clock pin with the buffer that drives it alone
+# Each macro clock pin with the leaf buffer that drives it alone, past a
+# repeater that the pin may have
 proc macro_clock_leaves {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -107,11 +108,106 @@ proc macro_clock_leaves {} {
     foreach name $::macro_clock_pins {
       set iterm [$inst findITerm $name]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend leaves [list $inst $name [[net_driver [$iterm getNet]] getInst]]
+        set leaf [[net_driver [$iterm getNet]] getInst]
+        if {[string match macro_repeat_* [$leaf getName]]} {
+          set leaf [[net_driver [[$leaf findITerm A] getNet]] getInst]
+        }
+        lappend leaves [list $inst $name $leaf]
       }
     }
   }
   return $leaves
+}
+
+# Buffers of the clock tree that drive a clock net, with their nets
+proc clock_tree_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend buffers [list $inst [$output getNet]]
+  }
+  return $buffers
+}
+
+# Worst slew among the loads of a net, in ps
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [sta_pin $iterm] slew_max]
+      if {$slew ne "" && $slew < 1e20 && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return [expr {$worst * 1e-12 / [sta::unit_scale time]}]
+}
+
+# Bring the clock network's pins under the slew target, and return the count
+# of changes
+# A tree buffer with slow loads takes the next size of clock_buffers, a buffer
+# that drives nothing goes, and a macro clock pin far from its leaf buffer
+# gets a repeater half-way, whose nets stay clock nets.
+proc repair_clock_slew {} {
+  set changes 0
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach entry [clock_tree_buffers] {
+    lassign $entry inst net
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+      puts "[$inst getName] drives no load, removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr changes
+      continue
+    }
+    while {1} {
+      set slew [load_slew $net]
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $::clock_buffers $master]
+      if {$slew <= $::clock_slew_target || $index < 0 || $index >= [llength $::clock_buffers] - 1} {
+        break
+      }
+      set bigger [lindex $::clock_buffers [expr {$index + 1}]]
+      $inst swapMaster [$db findMaster $bigger]
+      puts [format "%s: loads at %.1f ps, %s to %s" [$inst getName] $slew $master $bigger]
+      incr changes
+    }
+  }
+  set index 0
+  foreach entry [macro_clock_leaves] {
+    lassign $entry inst name leaf
+    set iterm [$inst findITerm $name]
+    if {[string match macro_repeat_* [[[net_driver [$iterm getNet]] getInst] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set reach [microns [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]]
+    if {$reach <= $::macro_leaf_reach} {
+      continue
+    }
+    set x [microns [expr {($pin_x + $leaf_x) / 2}]]
+    set y [microns [expr {($pin_y + $leaf_y) / 2}]]
+    set repeater [insert_buffer -buffer_cell $::macro_repeater -load_pins [list [get_full_name [sta_pin $iterm]]] \
+      -buffer_name macro_repeat_$index -net_name macro_repeat_$index -location [list $x $y]]
+    set placed [$block findInst [get_full_name $repeater]]
+    foreach pin {A Y} {
+      [[$placed findITerm $pin] getNet] setSigType CLOCK
+    }
+    puts [format "%s/%s: %.1f um from %s, repeater %s at (%.1f, %.1f)" [$inst getName] $name $reach \
+      [$leaf getName] [$placed getName] $x $y]
+    incr index
+    incr changes
+  }
+  return $changes
 }
 
 # Delay buffers between a clock port and its tree, from the port on

@@ -205,6 +205,18 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   extract_both_corners [file join $build_dir trim.spef]
 }
 
+# bring the clock network under its slew target, on the trimmed tree
+set before [cell_state]
+global_route -start_incremental
+set clock_slew_changes [repair_clock_slew]
+puts "$clock_slew_changes clock slew changes"
+if {$clock_slew_changes > 0} {
+  reroute_changes $before {} clock_slew_drc.rpt
+  extract_both_corners [file join $build_dir trim.spef]
+} else {
+  global_route -end_incremental
+}
+
 # repair slew, then setup and hold, on the trimmed tree
 # The extracted wires give some long nets more load than the estimates did,
 # so slew is repaired again here.

@@ -152,6 +152,19 @@ set macro_delay_buffer BUFx2_ASAP7_75t_L
 set routed_clock_tolerance 15
 set clock_trim_rounds 3
 
+# After the trim, every pin of the clock network is brought to 85 ps at the
+# slow corner on the flow's extraction, which sign-off reads about 4 ps
+# slower, so that the tree needs no change when B0 tightens the data
+# transitions to 100 ps. A tree buffer whose loads are slower takes the next
+# size of clock_buffers. A macro clock pin further than 90 um from its leaf
+# buffer gets a repeater half-way, which takes about as much delay as the
+# shorter wires give back: on A0's route-10 the 115 um wire to data bank 8
+# read 115.5 ps and a spacing-only or wider rule made it slower, since the
+# extraction rules give each layer one width.
+set clock_slew_target 85
+set macro_leaf_reach 90
+set macro_repeater BUFx12f_ASAP7_75t_L
+
 # aclk is delayed at its port until its registers' mean arrival meets clk's.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_offset_tolerance 6
