@@ -48,3 +48,15 @@ signoff-b0: b0 route
 checks-b0: b0
 	$(MAKE) --no-print-directory -k $(B0_CHECKS) CHECKS_DIR=$(BUILD)/checks/b0 SCAN_NETLIST=$(B0_NETLIST) \
 	  VT_NETLIST=$(B0_NETLIST) XCHECK_NETLIST=$(B0_NETLIST) CHECK_DEF=$(B0_DEF) CHECK_SPEF=$(B0_SPEF)
+
+# Probe of a routing rule on one net of the B0 database: the net's wire and pin slews at the slow corner as
+# routed and after a reroute under the rule (flow/mannheim_fec/probe_clock_rule.tcl). Nothing is written back.
+PROBE_NET ?= clknet_leaf_220_clk
+PROBE_SPACING ?= *3
+PROBE_WIDTH ?= *1
+.PHONY: clock-rule-probe
+clock-rule-probe: $(B0_ODB)
+	BUILD=$(B0_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(B0_SDC) PROBE_NET=$(PROBE_NET) PROBE_SPACING='$(PROBE_SPACING)' \
+	  PROBE_WIDTH='$(PROBE_WIDTH)' $(PNR) $(FLOW_DIR)/probe_clock_rule.tcl > $(B0_DIR)/probe_clock_rule.log 2>&1 \
+	  || { tail -n 25 $(B0_DIR)/probe_clock_rule.log; echo "clock-rule-probe failed"; exit 1; }
+	grep -E '^(as routed|spacing )' $(B0_DIR)/probe_clock_rule.log || { echo "clock-rule-probe: no result"; exit 1; }
