@@ -107,11 +107,17 @@ b0-groups: | $(SLOW_LIBS)
 	  OUT=$(CHECKS_DIR)/b0_groups_$(GROUPS_NAME)_$(GROUPS_MODE).txt $(CHECK_OPENROAD) scripts/slew_hold_groups.tcl,b0_groups_$(GROUPS_NAME)_$(GROUPS_MODE))
 
 # Data slew and hold of the B0 layout under the B0 limits, in both modes
-# This stands in for the sign-off electrical check's slew items on B0, which hold the frozen clock network to
-# the data limit as well (signoff/pending).
+# Sign-off's electrical check judges slew on every pin, the clock network too; this one gives the data nets
+# by cause and the hold endpoints, and fails on any data pin over 100 ps or hold endpoint under 0.
 .PHONY: check-b0-slew
 check-b0-slew:
 	@status=0; for mode in func shift; do \
 	  $(MAKE) --no-print-directory b0-groups GROUPS_DEF=$(BUILD)/b0/routed.def GROUPS_SPEF=$(BUILD)/b0/routed.spef \
 	    GROUPS_NAME=b0 GROUPS_MODE=$$mode GROUPS_JUDGE=1 || status=1; \
 	done; exit $$status
+
+# The A0 instance count that the B0 configuration's 3% goal divides by, against the A0 layout
+.PHONY: check-b0-count
+check-b0-count:
+	python3 scripts/check_goal_count.py --def $(ROUTED_DEF) --config signoff/mannheim_fec_b0.toml \
+	  --figure b0_touched_pct

@@ -36,7 +36,7 @@ b0: $(B0_DEF) $(B0_NETLIST) $(B0_SPEF) $(B0_GDS)
 # B0_SIGNOFF_OPTIONS=--record renews the B0 rows of runs/signoff.csv, apart from SIGNOFF_OPTIONS for A0.
 B0_SIGNOFF_CONFIG = signoff/mannheim_fec_b0.toml
 B0_SIGNOFF_OPTIONS ?=
-B0_CHECKS = check-scan check-xcheck-netlist check-vt check-hold-buffers check-clock-tree check-b0-slew
+B0_CHECKS = check-scan check-xcheck-netlist check-vt check-hold-buffers check-clock-tree check-b0-slew check-b0-count
 
 signoff-b0: b0 route
 	@status=0; \
