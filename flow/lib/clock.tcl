@@ -149,25 +149,14 @@ proc load_slew {net} {
   return [expr {$worst * 1e-12 / [sta::unit_scale time]}]
 }
 
-# Bring the clock network's pins under the slew target, and return the count
-# of changes
-# A tree buffer with slow loads takes the next size of clock_buffers, a buffer
-# that drives nothing goes, and a macro clock pin far from its leaf buffer
-# gets a repeater half-way, whose nets stay clock nets.
-proc repair_clock_slew {} {
+# Size up the tree buffers whose loads are slower than the slew target, and
+# return the count of steps
+# Each step takes the next size of clock_buffers, while the loads stay slow.
+proc size_clock_buffers {} {
   set changes 0
-  set block [ord::get_db_block]
   set db [ord::get_db]
   foreach entry [clock_tree_buffers] {
     lassign $entry inst net
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 0} {
-      puts "[$inst getName] drives no load, removed"
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr changes
-      continue
-    }
     while {1} {
       set slew [load_slew $net]
       set master [[$inst getMaster] getName]
@@ -181,7 +170,30 @@ proc repair_clock_slew {} {
       incr changes
     }
   }
-  set index 0
+  return $changes
+}
+
+# Remove the tree buffers that drive no load, and return their count
+proc remove_idle_clock_buffers {} {
+  set changes 0
+  foreach entry [clock_tree_buffers] {
+    lassign $entry inst net
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+      puts "[$inst getName] drives no load, removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr changes
+    }
+  }
+  return $changes
+}
+
+# Give each macro clock pin far from its leaf buffer a repeater half-way, whose
+# nets stay clock nets, and return the count
+proc repeat_macro_clocks {} {
+  set changes 0
+  set block [ord::get_db_block]
   foreach entry [macro_clock_leaves] {
     lassign $entry inst name leaf
     set iterm [$inst findITerm $name]
@@ -197,16 +209,27 @@ proc repair_clock_slew {} {
     set x [microns [expr {($pin_x + $leaf_x) / 2}]]
     set y [microns [expr {($pin_y + $leaf_y) / 2}]]
     set repeater [insert_buffer -buffer_cell $::macro_repeater -load_pins [list [get_full_name [sta_pin $iterm]]] \
-      -buffer_name macro_repeat_$index -net_name macro_repeat_$index -location [list $x $y]]
+      -buffer_name macro_repeat_$changes -net_name macro_repeat_$changes -location [list $x $y]]
     set placed [$block findInst [get_full_name $repeater]]
     foreach pin {A Y} {
       [[$placed findITerm $pin] getNet] setSigType CLOCK
     }
     puts [format "%s/%s: %.1f um from %s, repeater %s at (%.1f, %.1f)" [$inst getName] $name $reach \
       [$leaf getName] [$placed getName] $x $y]
-    incr index
     incr changes
   }
+  return $changes
+}
+
+# Bring the clock network's pins under the slew target, and return the count
+# of changes
+# A tree buffer with slow loads takes the next size of clock_buffers, a buffer
+# that drives nothing goes, and a macro clock pin far from its leaf buffer
+# gets a repeater half-way.
+proc repair_clock_slew {} {
+  set changes [size_clock_buffers]
+  incr changes [remove_idle_clock_buffers]
+  incr changes [repeat_macro_clocks]
   return $changes
 }
 

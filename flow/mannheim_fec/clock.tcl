@@ -124,12 +124,16 @@ proc tune_macro_tap {index lift} {
 }
 
 # tap the macros, then tune again once the new cells are legal
+# Before each pass, tree buffers whose loads are slower than the clock slew
+# target take a larger size, so that the taps are tuned on the tree that
+# stays. The finish stage holds the routed tree to the same target.
 for {set index 0} {$index < [llength $macro_taps]} {incr index} {
   tune_macro_tap $index 1
 }
 foreach pass {1 2} {
   detailed_placement
   estimate_parasitics -placement
+  puts "[size_clock_buffers] clock buffer size steps"
   for {set index 0} {$index < [llength $macro_taps]} {incr index} {
     tune_macro_tap $index 1
   }
