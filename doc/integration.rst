@@ -288,13 +288,14 @@ Each check was seen to fail on a bad input: the router's own abstract (M8 and M9
 abstract without ``VDD``, the SS view given as the FF view (0 of 736 arrivals faster), and the SPEF of
 an earlier trim round (2,154 drivers without parasitics).
 
-``make handoff`` at commit 7e7fb7e, on a copy of the build folder of a fresh clone of 178612d (A0 as
-``route-10``, B0 as the ECO of that clone), built the views of both revisions, and every check passed. The
-latest clock to output of each view is below. TT arrivals are 0.70 to 0.74 of SS in both revisions, and FF
-arrivals 0.76 to 0.80 of TT. Each netlist links with 146,173 instances (A0) and 146,644 (B0) and 411 ports.
-On four threads each abstract took 7 to 31 s and each timing view 12 to 40 s, and the checks that time the
-whole netlist in each mode took most of the run. The views rest on the macros' typical-only views, so these
-figures are estimates.
+``make handoff`` at commit 22acb60, on the build folder of ``route-12`` (A0, the flow of 46ff3d4) and its
+ECO (B0, ``b0-2``), built the views of both revisions, and every check passed. The latest clock to output of
+each view is below. TT arrivals are 0.70 to 0.74 of SS in both revisions, and FF arrivals 0.76 to 0.80 of
+TT. Each netlist links with 146,114 instances (A0) and 146,381 (B0) and 411 ports. On four threads each
+abstract took 5 s and each timing view 6 to 14 s, and the checks that time the whole netlist in each mode
+took most of the run. The views rest on the macros' typical-only views, so these figures are estimates.
+The same target at 7e7fb7e on ``route-10`` and ``b0-1`` had passed as well, with 694.4 ps (A0) and 691.5 ps
+(B0) at SS.
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +305,10 @@ figures are estimates.
      - TT
      - FF
    * - A0
-     - 694.4 ps
-     - 504.0 ps
-     - 397.5 ps
+     - 691.2 ps
+     - 499.1 ps
+     - 389.1 ps
    * - B0
-     - 691.5 ps
-     - 501.7 ps
-     - 395.6 ps
+     - 691.6 ps
+     - 499.4 ps
+     - 389.4 ps

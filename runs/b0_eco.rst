@@ -4,9 +4,11 @@ B0 hold and slew ECO
 B0 is the routed A0 database after a scripted ECO for the B0 limits of the Mannheim-FEC specification
 (Revisions): hold uncertainty 10 ps in place of 5 ps, and data transitions of at most 100 ps in place of
 150 ps. The clock tree, the macros, the pins and the outline are frozen, and at most 3% of the A0 instances
-may be added or moved. The start is the A0 database ``route-10`` as the flow of 0ccb5a2 rebuilds it
-(``routed.odb``, ``routed.spef``), and the ECO is ``make b0`` (``flow/mannheim_fec/eco_b0.tcl``). Every timing
-figure rests on the macros' typical-only views, so every one is an estimate.
+may be added or moved. The ECO is ``make b0`` (``flow/mannheim_fec/eco_b0.tcl``), and it starts from the
+routed A0 database as the flow rebuilds it (``routed.odb``, ``routed.spef``). The tries below started from
+``route-10`` (flow of 0ccb5a2); the final B0 starts from ``route-11``, whose flow (217bd07) builds the clock
+network under 85 ps so that the frozen tree meets B0's limit too. Every timing figure rests on the macros'
+typical-only views, so every one is an estimate.
 
 
 What A0 shows
@@ -160,8 +162,8 @@ and the inputs of six of the clock buffers that ``clkbuf_3_0_0_clk`` drives. ``b
 every cell within 12.42 um of a tap), and antenna is not applicable, since the kit has no antenna rules.
 
 
-What still fails
-----------------
+The clock pins of the A0 tree
+-----------------------------
 
 Sign-off holds clock pins to the 100 ps limit as well. The B0 constraints set it on the clocks' data paths
 (``set_max_transition -data_path 100 [all_clocks]``), but sign-off judges the inputs of clock buffers and the
@@ -169,7 +171,7 @@ macros' clock pins against it too, as b0-try1 and b0-try2 show. Both slow clock 
 frozen tree leaves no cell to change. ``clkbuf_3_0_0_clk`` (``BUFx4_ASAP7_75t_L``) drives nine clock buffers
 at 103.8 ps (104.0 ps in sign-off), and an early ECO version that sized it up to ``BUFx5`` by mistake read
 87.1 ps. ``clkbuf_leaf_220_clk`` (``BUFx12f``) drives a 115 um leaf wire to data bank 8, which arrives at
-115.5 ps (119.3 ps in sign-off). Wider wires made both slower.
+115.5 ps (119.3 ps in sign-off).
 
 Run ``b0-elec3`` is ``--only electrical`` on the ``b0-try2`` database with the clock networks given their
 own limit beside the data limit, as committed in 178612d:
@@ -180,21 +182,52 @@ own limit beside the data limit, as committed in 178612d:
     set_max_transition -data_path 0.100000 [get_clocks {clk}]
 
 The effective SDC of the check holds both lines, and the check still lists the same pins against 100 ps
-(``g_data_bank[8].u_bank.u_macro/clk`` at 119.3 ps, ``clkbuf_leaf_31_clk/A`` at 104.0 ps at SS). The
-specification limits data transitions and freezes the clock tree, so the electrical check's slew items of
-B0 stand in ``signoff/pending`` as a fault of the sign-off command, and ``make check-b0-slew`` judges the data
-nets and hold of B0 in both modes in their place. Wires on higher layers for the two clock nets, which the
-freeze allows, are not tried yet. The router's clock layer range serves only clock nets that reach no
-register or macro clock pin, so it could take ``clknet_3_0_0_clk`` higher but not the leaf wire to data bank 8.
+(``g_data_bank[8].u_bank.u_macro/clk`` at 119.3 ps, ``clkbuf_leaf_31_clk/A`` at 104.0 ps at SS). Run
+``b0-elec4`` repeated it with sign-off 1.6d on ``b0-1`` (a copy of ``signoff-6``'s build folder, commit
+a9de317), with the same seven pins at SS and the same figures; its ``max_slew.rpt`` shows the timer itself
+giving these pins the 0.1 ns limit.
+
+Two wire changes were tried on the leaf wire to data bank 8, which the freeze allows. ``make
+clock-rule-probe`` (07f06a9) reroutes one net of the B0 database under a routing rule and prints its wire
+and pin slews at SS on the flow's extraction. On ``b0-1`` (run ``probe-1``) the wire runs 115.1 um, all but
+0.3 um of it on M6 and M7, the two highest signal layers, and reads 115.5 ps at the macro pin. Under three
+times the spacing it routes 128.1 um (75.2 um on M6, 52.4 um on M7) and reads 122.1 ps; under twice the
+width and spacing it takes the same path and reads 122.2 ps. The extraction rules give each layer one width,
+so a wider wire gains no resistance, and the detour costs more than the wider spacing saves. The trunk net
+``clknet_3_0_0_clk`` already runs 64 of its 65 um on M6 and M7, and its driver's own output reads 98.4 ps,
+so no wire can bring its loads under 100 ps.
+
+Neither net can meet 100 ps in B0, since only their cells could change that, so the flow now builds the A0
+clock network under 85 ps at the slow corner on its own extraction, which sign-off reads about 4 ps slower.
+The first version (217bd07) did so in the finish stage alone, after the clock trim on the extracted routes:
+a tree buffer whose loads are slower takes the next size of the clock buffer list, a buffer that drives
+nothing goes, and a macro clock pin more than 90 um from its leaf buffer gets a ``BUFx12f`` repeater
+half-way. On route-10's detailed route this sized ``clkbuf_3_0_0_clk`` up to ``BUFx6f``, removed the two
+dead buffers ``clkbuf_7_56__f_clk`` and ``clkbuf_7_76__f_clk``, and put repeaters on the clock wires of data
+banks 3 (101.8 um) and 8 (115.3 um). The worst clock pin of that A0 (``route-11``) read 79.3 ps on the flow's
+extraction (data bank 0, whose leaf wire is 83.6 um), and the ECO on it (``b0-pre1``, 311 cells added, none
+moved) passed sign-off's electrical check, 13 of 13 items, and the frozen check, 7 of 7. But the larger
+driver clocked its subtree earlier on a tree whose leads were already tuned, and the read path of data bank
+1 into the strip reader lost 24 ps: ``timing-3`` read -9.8 ps of setup at SS on the extraction of a whole A0
+run, which was stopped.
+
+The flow of 46ff3d4 sizes the slow tree buffers in the clock stage too, before the macro taps are tuned, so
+that the taps, the repairs and the trims all work on the tree that stays; the finish stage keeps its pass for
+what the trim and the routes leave. In the clock stage it sized ``clkbuf_3_0_0_clk`` to ``BUFx6f`` (loads at
+101.3 ps on the placement estimate) and ``clkbuf_3_1_0_clk`` to ``BUFx8`` (92.4 ps), and the finish stage
+removed the two dead buffers and put the two repeaters in. On that A0 (``route-12``) the worst clock pin
+reads 72.3 ps on the flow's extraction (data bank 1), and ``timing-4``, on the extraction of a sign-off run
+with ``--only parasitics``, reads +8.4 ps of setup at SS and +14.0 ps of hold at FF in func. The B0 pending
+row was taken off, since nothing is expected to fail under it.
 
 
-The final B0
-------------
+The B0 of route-10
+------------------
 
 A fresh clone of 178612d rebuilt A0 (``route-10``) and then B0 with ``make signoff-b0``. Its ECO (``b0-1``,
 3.6 minutes on eight threads) wrote a DEF byte for byte that of ``b0-try2``, with the same 471 cells added,
 none moved, 299 resized and 1,554 swapped in place. Its whole sign-off run ``signoff-6`` is recorded in
-signoff.rst, and it ended in SIGNOFF OPEN.
+signoff.rst, and it ended in SIGNOFF OPEN on the clock pins above.
 
 On a copy of that clone's build folder, ``make checks-b0 equivalence-b0`` passed every check of B0: the scan
 shift through all 16 chains, the four-state run of the routed netlist, the Vt mix (SLVT 3.8% of 146,620
@@ -204,14 +237,43 @@ cells), the hold buffers (2,407, 191.1 um2, 0.93% of the cell area), the clock t
 ``check-b0-slew`` failed on the A0 database, as it must: 508 data nets over 100 ps in func, worst 149.9 ps.
 
 
+The final B0
+------------
+
+The ECO of d480109, unchanged, ran on ``route-12`` (``b0-2``, ``make b0`` at 46ff3d4 on that build folder,
+97 s on eight threads). It read 464 data nets over 100 ps on A0, worst 147.1 ps, and no clock net with a load
+over 100 ps, and it ended after four rounds with no data net over 100 ps on the flow's extraction, setup
++1.9 ps and hold +10.2 ps with 10 ps uncertainty (flow). It added 267 cells and moved none, 0.18% of A0's
+146,090, and resized 150 cells and swapped 1,199 to another threshold voltage in place.
+
+Run ``b0-pre2`` is ``--only electrical,slack,frozen,clocks,goals`` on ``b0-2`` (configuration of 46ff3d4).
+Electrical passed 13 of 13 items, the clock pins included, slack 36 of 36 (setup +8.6 ps at SS and +146.7
+ps at FF in func, +4,517.6 ps at SS in shift; hold +10.3 ps at FF, +19.5 ps at TT and +31.2 ps at SS in both
+modes, with 10 ps uncertainty), frozen 7 of 7 (267 cells added, none moved or removed) and clocks 16 of 16
+(skew 55.2 ps, port registers within 26.0 ps of the mean). The goals check erred as in every ``--only`` run,
+on the bench and die area figures that the left-out checks give; its 3% goal read 0.18% (still divided
+by route-11's 146,088 cells; 22acb60 corrects it to 146,090). On the same build
+folder, ``make checks-b0 equivalence-b0`` passed every check: the scan shift through all 16 chains, the
+four-state run of the routed netlist, the Vt mix (SLVT 3.4% of 146,357 cells), the hold buffers (2,141,
+167.8 um2, 0.82% of the cell area), the clock tree (clk skew 60.8 ps over 22,548 registers on the flow's
+extraction, aclk offset -5.0 ps, macro leads +32.3 to +60.6 ps), ``check-b0-slew`` in both modes,
+``check-b0-count`` and the equivalence of the B0 netlist with the RTL. ``make handoff`` passed on both
+revisions (integration.rst).
+
+No whole sign-off run of B0 on ``b0-2`` has been made yet, so B0 is not signed off.
+
+
 What was run and what was not
 -----------------------------
 
 - Run: ``groups-a0`` in both modes; ``make b0`` for every ECO version; ``b0-try1``, ``b0-try2``,
-  ``b0-route2`` and ``b0-elec3`` (sign-off with ``--only``); ``b0-1`` and its whole sign-off run
-  ``signoff-6``; ``make checks-b0 equivalence-b0`` and ``make handoff`` on copies of that build folder;
-  ``timing-b0-1`` (timing_b0.rst).
-- Not run: the ECO with the two slow clock nets on higher layers. No route check was run on ``b0-try1``.
+  ``b0-route2``, ``b0-elec3`` and ``b0-elec4`` (sign-off with ``--only``); ``probe-1``; ``b0-1`` and its whole
+  sign-off run ``signoff-6``; ``make checks-b0 equivalence-b0`` and ``make handoff`` on copies of that build
+  folder; ``timing-b0-1`` (timing_b0.rst); ``route-11`` with ``b0-pre1`` and ``timing-3``; ``route-12``
+  with ``timing-4``, ``b0-2``, ``b0-pre2``, ``make checks-b0 equivalence-b0`` and ``make handoff``.
+- Not run: a whole sign-off run of B0 on ``b0-2``.
+- The router's clock layer range serves only clock nets that reach no register or macro clock pin, so it was
+  not tried on the leaf wire; the probe's rules were. No route check was run on ``b0-try1``.
 - The goals check errs in every ``--only`` run, because the bench and die area goals of the limits need
   checks that were left out. The 3% goal itself passed in every try and in ``signoff-6``.
 - The ECO's slew figures come from the flow's extraction. Sign-off's extraction read the same nets within a

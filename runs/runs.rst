@@ -320,6 +320,127 @@ does not give the figure.
      - \-
      - \-
      - timing_b0.rst
+   * - b0-elec4
+     - b0-1, sign-off 1.6d, configuration of a9de317
+     - ``--only electrical`` (no sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - b0_eco.rst
+   * - probe-1
+     - b0-1, ``make clock-rule-probe`` of 07f06a9 on the leaf wire to data bank 8
+     - one net rerouted under three spacings, and under two widths and spacings (no sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - b0_eco.rst
+   * - route-11
+     - flow of 217bd07 (clock network under 85 ps), rebuilt from synthesis in a fresh clone of 9dc1040, 8
+       threads; DEF byte for byte that of the finish stage of 217bd07 alone on route-10's detailed route
+     - routed, filled, GDS
+     - -0.1 (flow)
+     - -0.1 (flow)
+     - +14.3 (flow)
+     - 7 edges, 7 tracks
+     - 0 (router)
+     - 20,699
+     - b0_eco.rst
+   * - timing-3
+     - route-11 on the extraction of a whole A0 run that was stopped after 33 minutes
+     - timing excerpt (``make timing-excerpt``, 07f06a9), no sign-off
+     - -9.8 (excerpt)
+     - \-
+     - +13.8 (excerpt, FF)
+     - \-
+     - \-
+     - \-
+     - b0_eco.rst
+   * - b0-pre1
+     - ``make b0`` (ECO of 41783b7) on route-11
+     - ``--only electrical,frozen,goals`` (no sign-off)
+     - +0.3 (flow)
+     - 0 (flow)
+     - +9.3 (flow, FF, 10 ps)
+     - \-
+     - \-
+     - 311 cells added, 0 moved
+     - b0_eco.rst
+   * - route-12
+     - flow of 46ff3d4 (slow tree buffers sized up in the clock stage as well), 8 threads
+     - routed, filled, GDS
+     - -0.9 (flow)
+     - -1.9 (flow)
+     - +15.3 (flow)
+     - 7 edges, 7 tracks
+     - 0 (router)
+     - 20,725
+     - b0_eco.rst
+   * - timing-4
+     - route-12 on the extraction of ``--only parasitics``
+     - timing excerpt of func (46ff3d4), no sign-off
+     - +8.4 (excerpt)
+     - \-
+     - +14.0 (excerpt, FF)
+     - \-
+     - \-
+     - \-
+     - b0_eco.rst
+   * - b0-2
+     - ``make b0`` (ECO of d480109) on route-12, 46ff3d4
+     - B0 routed, filled, GDS
+     - +1.9 (flow)
+     - 0 (flow)
+     - +10.2 (flow, FF, 10 ps)
+     - \-
+     - 0 (router)
+     - 267 cells added, 0 moved
+     - b0_eco.rst
+   * - b0-pre2
+     - b0-2, configuration of 46ff3d4
+     - ``--only electrical,slack,frozen,clocks,goals`` (no sign-off)
+     - +8.6 (sign-off)
+     - 0
+     - +10.3 (sign-off, FF, 10 ps)
+     - \-
+     - \-
+     - \-
+     - b0_eco.rst
+   * - signoff-7
+     - route-12 rebuilt in a fresh clone of 46ff3d4
+     - whole sign-off run to its verdict (``make signoff-a0``), SIGNOFF PASS
+     - +8.4 (sign-off)
+     - 0
+     - +14.0 (sign-off, FF)
+     - 7 edges, 7 tracks (flow)
+     - 0
+     - 20,556
+     - signoff.rst
+   * - timing-5
+     - route-12 on signoff-7's extraction
+     - timing excerpt (``make timing-excerpt``, 22acb60), no sign-off
+     - +8.4 (excerpt)
+     - 0 (excerpt)
+     - +14.0 (excerpt, FF)
+     - \-
+     - \-
+     - \-
+     - timing_a0.rst
+   * - timing-b0-2
+     - b0-2 on b0-pre2's extraction
+     - timing excerpt (``make timing-excerpt REVISION=b0``, 22acb60), no sign-off
+     - +8.6 (excerpt)
+     - 0 (excerpt)
+     - +10.3 (excerpt, FF, 10 ps)
+     - \-
+     - \-
+     - \-
+     - timing_b0.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the

@@ -3,18 +3,18 @@ mannheim_fec,bench_block_latency_periods,6.9
 mannheim_fec,bench_decodes_per_period,57.3
 mannheim_fec,bench_input_rate_pct,100
 mannheim_fec,bench_ready_latency_periods,6.9
-mannheim_fec,cell_area_um2,20535.1
+mannheim_fec,cell_area_um2,20555.6
 mannheim_fec,core_area_um2,56423.3
 mannheim_fec,die_area_um2,90479
 mannheim_fec,excepted_endpoints,0
 mannheim_fec,exceptions,2
-mannheim_fec,hold_slack_ns,0.009142
+mannheim_fec,hold_slack_ns,0.013992
 mannheim_fec,period_ns,0.943
-mannheim_fec,power_mw,210.777
-mannheim_fec,setup_slack_ns,0.009824
+mannheim_fec,power_mw,210.754
+mannheim_fec,setup_slack_ns,0.008408
 mannheim_fec,synth_cells,116256
 mannheim_fec,timed_endpoints,96162
-mannheim_fec,wire_length_um,1.51797e+06
+mannheim_fec,wire_length_um,1.5197e+06
 mannheim_fec_b0,b0_touched_pct,0.322274
 mannheim_fec_b0,bench_block_latency_periods,6.9
 mannheim_fec_b0,bench_decodes_per_period,57.3

@@ -565,3 +565,110 @@ The slack of the sign-off timing of B0, with 10 ps hold uncertainty and the macr
 ``make signoff-b0`` then runs the project's own checks on B0. That run was stopped with the session before
 they had reported, so they were run instead on a copy of the same build folder with ``make checks-b0
 equivalence-b0``, and all passed (b0_eco.rst, The final B0).
+
+
+Whole run to SIGNOFF PASS on route-12
+-------------------------------------
+
+Run ``signoff-7`` is ``make signoff-a0 TOOL_THREADS=8 SIGNOFF_OPTIONS="--record -j 12"`` in a fresh clone of
+commit 46ff3d4. Its make rebuilt ``route-12`` from synthesis in 7 minutes (the RTL of f3d00f2 through the
+flow of 46ff3d4, which builds the clock network under 85 ps; b0_eco.rst, The clock pins of the A0 tree), to
+a DEF byte for byte that of the scratch build that ``timing-4`` read. The flow's logs give setup -0.90 ps and
+hold +15.27 ps on the flow's extraction, 7 tracks of overflow on 7 gcell edges and no router violation. The
+sign-off command ran to its verdict in 1 h 29 min and wrote ``runs/signoff.csv``, whose A0 rows are
+committed as the command wrote them. An earlier whole run on ``route-11`` (the flow of 217bd07, clone of
+9dc1040) was stopped after 33 minutes, once ``timing-3`` had read -9.8 ps of setup at SS on its extraction.
+
+::
+
+    PASS  bench        16 of 16 items passed, 72 s
+    PASS  coverage     3 of 3 items passed, 190 s
+    PASS  equiv        6 of 6 items passed, 234 s
+    PASS  mutants      2 of 2 items passed, 427 s
+    PASS  rtl          7 of 7 items passed, 649 s
+    PASS  drc          3 of 3 items passed, 1045 s
+    PASS  power        4 of 4 items passed, 2257 s
+    PASS  electrical   13 of 13 items passed, 2983 s
+    PASS  slack        36 of 36 items passed, 2991 s
+    PASS  ir           2 of 2 items passed, 4201 s
+    PASS  clocks       16 of 16 items passed, 4976 s
+    PASS  routing      5 of 5 items passed, 5339 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS mannheim_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict is SIGNOFF PASS, with nothing in ``signoff/pending``. Every check passed: lock, size (115,220
+cells, buffers and ties aside, of at most 150,000), design, bench (16 of 16), structure, coverage (99.8% of
+lines, 99.3% of branches), equiv, mutants (28 of 30 and 20 of 20), gatesim (24 of 24), grid, placement, lvs
+(0 shorts, every port labelled), rtl (73 of 71,346 compare points rest on random cycles), drc (0 markers in the
+judged rules on 185 of 925 windows), crossings, macros (11 of 11), power (210.8 mW at TT on the workload),
+electrical (worst data slew 141.9 ps at SS, limit 150 ps), parasitics, slack (36 of 36), corners, clocks (16
+of 16; port registers within 25.4 ps of the mean at SS, clock-pin slew 26.3 ps at TT), sdc (23 of 23),
+constrained (19 of 19), exceptions (3 of 3), ir, routing (0 opens, 0 shorts and 0 rule violations on 151,294
+signal nets, nothing above M7) and goals. Antenna (the kit has no antenna rules), levels, faults, frozen and
+rebuilt were not applicable, and record wrote its 16 figures.
+
+Static IR drop is 1.95% on VDD (13.7 mV at ``clkbuf_leaf_487_clk``, a clock buffer at the north edge of
+syndrome macro S4) and 1.53% on VSS (10.7 mV at data bank 6), against 1.54% and 1.53% in ``signoff-5``, whose
+worst VDD node was data bank 4. The mean drop is 1.68 mV on VDD and 1.70 mV on VSS (0.24%), and no node of
+1,243,512 is over 3%. The maps were drawn by ``make ir-picture`` (IR_PICTURE_STEM=doc/ir_signoff7):
+
+.. image:: ../doc/ir_signoff7_vdd.png
+   :width: 600
+
+.. image:: ../doc/ir_signoff7_vss.png
+   :width: 600
+
+The slack of the sign-off timing, with the macros' typical-only views (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +8.4 ps
+     - +35.4 ps
+     - +104.3 ps
+     - +24.6 ps
+     - +146.5 ps
+     - +14.0 ps
+   * - shift
+     - +4,516.4 ps
+     - +35.4 ps
+     - +4,652.6 ps
+     - +24.6 ps
+     - +4,726.0 ps
+     - +14.0 ps
+
+The worst paths are in ``timing_a0.rst`` (``timing-5``, on this run's extraction). Against ``signoff-5``,
+setup at SS falls from +9.8 to +8.4 ps and hold at FF rises from +9.1 to +14.0 ps.
+
+After the sign-off command, ``make signoff-a0`` ran the floorplan check and the project's own checks on the
+same database with the routed netlist, and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on route-12 (signoff-7)
+   * - floorplan and scan targets
+     - all passed; utilization 48.2% (cells 20,331 um2, macros 22,004 um2, core 87,845 um2)
+   * - scan shift, all 16 chains
+     - PASS, 0 bits wrong
+   * - four-state simulation, RTL and routed netlist
+     - PASS, no control output unknown after reset
+   * - Vt mix
+     - PASS, SLVT 3.3% of 146,090 cells (RVT 89.4%, LVT 7.3%)
+   * - hold buffers
+     - PASS, 2,068 buffers, 161.9 um2 of 20,555.6 um2, 0.79%
+   * - B0 exposure
+     - PASS, no endpoint under 5 ps of hold (worst 15.4 ps), 459 of 150,112 data nets above 100 ps, 0.31%
+       of instances
+   * - clock tree
+     - PASS, clk mean insertion 368.9 ps, skew 60.7 ps over 22,548 registers; aclk 363.9 ps, offset -5.0 ps;
+       macro leads +32.2 to +60.5 ps (the flow's extraction)

@@ -1,15 +1,187 @@
 Timing of the A0 database
 =========================
 
-The final A0 database is ``route-10``: the frozen RTL of f3d00f2 through the flow of c9e0164, whose power
-grid feeds the macros from M9 straps over them and keeps M6 1 um off their pin edges. This record takes its
-timing apart path by path and sets the clock tree's figures against the plan's targets (Mannheim-FEC
+The final A0 database is ``route-12``: the frozen RTL of f3d00f2 through the flow of 46ff3d4, which builds
+the clock network under 85 ps so that the B0 ECO, which may not change the tree, meets B0's 100 ps limit on
+the clock pins too. Run ``timing-5`` is ``make timing-excerpt`` (commit 22acb60) on the routed DEF of
+``route-12`` and the extraction of its whole sign-off run ``signoff-7`` at SS and FF; it runs one timer
+session for each mode and corner, as sign-off does. Every figure rests on the macros' typical-only views,
+which the constraints derate by 10% on their own delays, so every figure below is an estimate. The
+analysis of the former A0, ``route-10``, follows below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - func
+     - +8.4 ps
+     - +35.4 ps
+     - +146.5 ps
+     - +14.0 ps
+   * - shift
+     - +4,515.4 ps
+     - +36.0 ps
+     - +4,725.7 ps
+     - +14.0 ps
+
+Sign-off's slack check in ``signoff-7`` reads the same worst slacks in func, and +4,516.4 ps of setup
+and +35.4 ps of hold at SS in shift. Against ``route-10`` (``timing-2``), setup at SS in func falls from +9.8 to +8.4 ps and
+moves from the read path of data bank 12 to a decoder's failure flag into the correction's pending bits, and
+hold at FF rises from +9.1 to +14.0 ps. Common-path pessimism removal gives back 31.3 ps of setup at SS (the
+worst path reads -22.9 ps without it) and 27.7 ps of hold at FF (-13.7 ps without it).
+
+Slew, A0
+--------
+
+With ``scan_en`` free, no data pin of the 566,635 is over the A0 limit of 150 ps at either corner. The worst
+is 141.9 ps at SS (``rebuffer829/A``), and 1,179 pins are over B0's 100 ps at SS and 4 at FF, which the ECO
+repairs. The clock network reads at most 73.5 ps at SS and 64.5 ps at FF over its 25,404 pins (the clock pin
+of data bank 1); on ``route-10`` its worst pin was the clock pin of data bank 8 at 119.3 ps at SS.
+
+Worst paths of route-12 in func at SS
+-------------------------------------
+
+::
+
+    setup, 10 worst endpoints (ps; skew = capture less launch latency, crpr = its credit)
+        slack     skew   crpr     data  startpoint -> endpoint
+         +8.4    -64.3   28.2    838.6  g_decoder[1].u_decoder.out_fail$_DFF_P_/QN -> u_correction.pending[54]$_SDFF_PP0_/D
+         +8.8    -64.1   17.8    824.9  u_data_side.u_bank_arbiter.slot_bank[2]$_DFFE_PP_/QN -> u_data_side.u_bank_arbiter.bank_enable[11]$_SDFF_PP0_/D
+         +9.3    -65.1   17.8    823.7  u_data_side.u_bank_arbiter.data_bank[0]$_DFFE_PP_/QN -> u_data_side.u_bank_arbiter.bank_enable[13]$_SDFF_PP0_/D
+         +9.7    -64.3   28.2    849.9  g_decoder[1].u_decoder.out_fail$_DFF_P_/QN -> u_correction.pending[55]$_SDFF_PP0_/D
+         +9.7    -53.6   31.6    840.4  u_data_side.u_bank_arbiter.data_bank[0]$_DFFE_PP_/QN -> u_data_side.u_bank_arbiter.bank_address[15]$_DFF_P_/D
+         +9.7    -59.6   17.8    822.1  u_data_side.u_bank_arbiter.data_bank[0]$_DFFE_PP_/QN -> u_data_side.u_bank_arbiter.bank_address[111]$_DFF_P_/D
+        +11.6    -60.7   31.6    833.6  u_data_side.u_bank_arbiter.data_bank[0]$_DFFE_PP_/QN -> u_data_side.u_bank_arbiter.bank_address[7]$_DFF_P_/D
+        +12.7    -57.5   17.8    821.5  u_data_side.u_bank_arbiter.slot_bank[2]$_DFFE_PP_/QN -> u_data_side.u_bank_arbiter.bank_address[91]$_DFF_P_/D
+        +12.8    -70.5   17.8    827.1  u_data_side.u_ingest.word_buffer[0]$_DFFE_PP_/QN -> u_data_side.u_bank_arbiter.bank_address[84]$_DFF_P_/D
+        +13.2    -47.0   17.8    840.9  u_scheduler.dispatch_valid[0]$_SDFF_PP0_/QN -> u_correction.pending[7]$_SDFF_PP0_/D
+
+    hold, 10 worst endpoints (ps; skew = capture less launch latency, crpr = its credit)
+        slack     skew   crpr     data  startpoint -> endpoint
+        +35.4    +35.0    0.0     81.1  in_data[88] -> u_data_side.u_ingest.port_data[88]$_DFF_P_/D
+        +36.4    +37.3    0.0     84.0  in_data[125] -> u_data_side.u_ingest.port_data[125]$_DFF_P_/D
+        +36.8    +34.4    0.0     82.0  in_data[94] -> u_data_side.u_ingest.port_data[94]$_DFF_P_/D
+        +37.3    +34.9    0.0     82.8  in_data[93] -> u_data_side.u_ingest.port_data[93]$_DFF_P_/D
+        +38.1    +36.5    0.0     85.1  in_data[1] -> u_data_side.u_ingest.port_data[1]$_DFF_P_/D
+        +38.4    +31.4    0.0     77.9  in_data[96] -> u_data_side.u_ingest.port_data[96]$_DFF_P_/D
+        +38.9    +31.1    0.0     78.1  in_data[117] -> u_data_side.u_ingest.port_data[117]$_DFF_P_/D
+        +39.3    +35.9    0.0     84.7  in_data[116] -> u_data_side.u_ingest.port_data[116]$_DFF_P_/D
+        +39.6    +34.4    0.0     84.5  in_data[16] -> u_data_side.u_ingest.port_data[16]$_DFF_P_/D
+        +39.9    +34.4    0.0     84.9  in_data[90] -> u_data_side.u_ingest.port_data[90]$_DFF_P_/D
+
+Worst paths of route-12 in func at FF
+-------------------------------------
+
+::
+
+    setup, 10 worst endpoints (ps; skew = capture less launch latency, crpr = its credit)
+        slack     skew   crpr     data  startpoint -> endpoint
+       +146.5    -27.6    0.0    115.5  in_valid -> u_data_side.u_ingest.ready_q$_SDFF_PP0_/D
+       +162.8    -27.5    0.0     99.1  in_valid -> u_data_side.u_ingest.period_end_q$_SDFF_PP0_/D
+       +168.1    -27.1    0.0     89.0  in_valid -> u_data_side.u_ingest.port_valid$_SDFF_PP0_/D
+       +176.7    -26.7    0.0     80.7  in_sob -> u_data_side.u_ingest.port_sob$_DFF_P_/D
+       +177.6     -1.3    0.0    121.2  u_data_side.u_ingest.ready_q$_SDFF_PP0_/QN -> in_ready
+       +179.3    -40.0    0.0     62.5  in_data[89] -> u_data_side.u_ingest.port_data[89]$_DFF_P_/D
+       +179.4    -40.5    0.0     61.2  in_data[86] -> u_data_side.u_ingest.port_data[86]$_DFF_P_/D
+       +180.3    -40.1    0.0     62.0  in_data[91] -> u_data_side.u_ingest.port_data[91]$_DFF_P_/D
+       +180.4    -40.0    0.0     64.1  in_data[0] -> u_data_side.u_ingest.port_data[0]$_DFF_P_/D
+       +180.7    -39.5    0.0     62.0  in_data[33] -> u_data_side.u_ingest.port_data[33]$_DFF_P_/D
+
+    hold, 10 worst endpoints (ps; skew = capture less launch latency, crpr = its credit)
+        slack     skew   crpr     data  startpoint -> endpoint
+        +14.0    +12.1   18.1     62.9  u_syndrome_memory.g_lane[3].u_lane.write_data[22]$_SDFF_PP0_/QN -> g_syndrome_bank[3].u_bank.u_macro/wdata_in[22]
+        +15.4    +22.6    0.0     44.5  s_axi_araddr[8] -> u_registers.read_word[6]$_DFFE_PP_/D
+        +15.6    +12.0   18.1     64.5  u_syndrome_memory.g_lane[3].u_lane.write_data[15]$_SDFF_PP0_/QN -> g_syndrome_bank[3].u_bank.u_macro/wdata_in[15]
+        +15.7    +23.1    0.0     45.3  s_axi_araddr[11] -> u_registers.read_word[9]$_DFFE_PP_/D
+        +15.8    +23.1    0.0     45.4  s_axi_araddr[9] -> u_registers.read_word[7]$_DFFE_PP_/D
+        +15.9    +43.1   29.6     37.8  u_scheduler.sweep_address[49]$_DFF_P_/QN -> u_data_side.u_bank_arbiter.flip_pending[5]$_SDFF_PP0_/SI
+        +16.2    +14.7    0.0     39.1  in_data[88] -> u_data_side.u_ingest.port_data[88]$_DFF_P_/D
+        +16.5    +28.5   21.0     36.6  g_decoder[2].u_decoder.syndrome[3][18]$_DFF_P_/QN -> u_scheduler.fifo[4][24]$_DFFE_PP_/SI
+        +16.5    +12.6   18.1     65.9  u_syndrome_memory.g_lane[3].u_lane.write_data[11]$_SDFF_PP0_/QN -> g_syndrome_bank[3].u_bank.u_macro/wdata_in[11]
+        +16.5    +27.8   21.4     35.7  u_data_side.u_ingest.held_half[24]$_DFFE_PP_/QN -> u_data_side.u_bank_arbiter.ingest_bus[189]$_DFFE_PP_/SI
+
+Worst paths of route-12 in shift at SS
+--------------------------------------
+
+::
+
+    setup, 10 worst endpoints (ps; skew = capture less launch latency, crpr = its credit)
+        slack     skew   crpr     data  startpoint -> endpoint
+      +4515.4    -33.3    0.0    383.1  out_ready -> u_data_side.u_release.credits[3]$_SDFF_PP1_/D
+      +4525.6    -41.3    0.0    365.9  s_axi_awvalid -> u_registers.mode_register[0]$_DFFE_PP_/D
+      +4525.6    -33.2    0.0    371.5  out_ready -> u_data_side.u_release.credits[2]$_SDFF_PP0_/D
+      +4525.8    -41.3    0.0    365.6  s_axi_awvalid -> u_registers.mode_register[1]$_DFFE_PP_/D
+      +4525.9    -52.5    0.0    356.9  out_ready -> u_data_side.u_release.credits[1]$_SDFF_PP0_/D
+      +4543.3    -46.7    0.0    358.1  rst_n -> u_data_side.u_ingest.position_row[6]$_SDFFE_PP0P_/D
+      +4543.4    -47.1    0.0    357.7  rst_n -> u_data_side.u_ingest.position_row[4]$_SDFFE_PP0P_/D
+      +4548.5    -46.6    0.0    339.5  rst_n -> u_data_side.u_ingest.position_row[5]$_SDFFE_PP0P_/D
+      +4549.0    -48.8    0.0    342.0  rst_n -> u_data_side.u_release.partial[60]$_SDFFE_PP0P_/D
+      +4550.0    -48.7    0.0    341.0  rst_n -> u_data_side.u_release.partial[20]$_SDFFE_PP0P_/D
+
+    hold, 10 worst endpoints (ps; skew = capture less launch latency, crpr = its credit)
+        slack     skew   crpr     data  startpoint -> endpoint
+        +36.0    +34.4    0.0     81.1  in_data[88] -> u_data_side.u_ingest.port_data[88]$_DFF_P_/D
+        +37.0    +36.7    0.0     84.0  in_data[125] -> u_data_side.u_ingest.port_data[125]$_DFF_P_/D
+        +37.4    +33.8    0.0     82.0  in_data[94] -> u_data_side.u_ingest.port_data[94]$_DFF_P_/D
+        +37.9    +34.3    0.0     82.8  in_data[93] -> u_data_side.u_ingest.port_data[93]$_DFF_P_/D
+        +38.7    +35.9    0.0     85.1  in_data[1] -> u_data_side.u_ingest.port_data[1]$_DFF_P_/D
+        +39.0    +30.7    0.0     77.9  in_data[96] -> u_data_side.u_ingest.port_data[96]$_DFF_P_/D
+        +39.5    +30.5    0.0     78.1  in_data[117] -> u_data_side.u_ingest.port_data[117]$_DFF_P_/D
+        +40.0    +35.3    0.0     84.7  in_data[116] -> u_data_side.u_ingest.port_data[116]$_DFF_P_/D
+        +40.2    +33.8    0.0     84.5  in_data[16] -> u_data_side.u_ingest.port_data[16]$_DFF_P_/D
+        +40.5    +33.8    0.0     84.9  in_data[90] -> u_data_side.u_ingest.port_data[90]$_DFF_P_/D
+
+Worst paths of route-12 in shift at FF
+--------------------------------------
+
+::
+
+    setup, 10 worst endpoints (ps; skew = capture less launch latency, crpr = its credit)
+        slack     skew   crpr     data  startpoint -> endpoint
+      +4725.7    -28.4    0.0    205.6  rst_n -> u_data_side.u_ingest.position_row[4]$_SDFFE_PP0P_/D
+      +4726.0    -27.9    0.0    205.8  rst_n -> u_data_side.u_ingest.position_row[6]$_SDFFE_PP0P_/D
+      +4728.0    -16.2    0.0    206.8  out_ready -> u_data_side.u_release.credits[3]$_SDFF_PP1_/D
+      +4728.4    -27.9    0.0    196.5  rst_n -> u_data_side.u_ingest.position_row[5]$_SDFFE_PP0P_/D
+      +4729.9    -24.1    0.0    206.8  rst_n -> u_data_side.u_release.partial[60]$_SDFFE_PP0P_/D
+      +4730.2    -28.0    0.0    194.2  rst_n -> u_data_side.u_ingest.position_row[2]$_SDFFE_PP0P_/D
+      +4730.7    -28.0    0.0    193.8  rst_n -> u_data_side.u_ingest.position_row[1]$_SDFFE_PP0P_/D
+      +4730.8    -24.0    0.0    205.9  rst_n -> u_data_side.u_release.partial[20]$_SDFFE_PP0P_/D
+      +4731.0    -28.2    0.0    200.4  rst_n -> u_data_side.u_ingest.position_row[3]$_SDFFE_PP0P_/D
+      +4732.6    -24.4    0.0    203.6  rst_n -> u_data_side.u_release.partial[40]$_SDFFE_PP0P_/D
+
+    hold, 10 worst endpoints (ps; skew = capture less launch latency, crpr = its credit)
+        slack     skew   crpr     data  startpoint -> endpoint
+        +14.0    +12.1   18.1     62.9  u_syndrome_memory.g_lane[3].u_lane.write_data[22]$_SDFF_PP0_/QN -> g_syndrome_bank[3].u_bank.u_macro/wdata_in[22]
+        +15.4    +22.6    0.0     44.5  s_axi_araddr[8] -> u_registers.read_word[6]$_DFFE_PP_/D
+        +15.6    +12.0   18.1     64.5  u_syndrome_memory.g_lane[3].u_lane.write_data[15]$_SDFF_PP0_/QN -> g_syndrome_bank[3].u_bank.u_macro/wdata_in[15]
+        +15.7    +23.1    0.0     45.3  s_axi_araddr[11] -> u_registers.read_word[9]$_DFFE_PP_/D
+        +15.8    +23.1    0.0     45.4  s_axi_araddr[9] -> u_registers.read_word[7]$_DFFE_PP_/D
+        +15.9    +43.1   29.6     37.8  u_scheduler.sweep_address[49]$_DFF_P_/QN -> u_data_side.u_bank_arbiter.flip_pending[5]$_SDFF_PP0_/SI
+        +16.5    +28.5   21.0     36.6  g_decoder[2].u_decoder.syndrome[3][18]$_DFF_P_/QN -> u_scheduler.fifo[4][24]$_DFFE_PP_/SI
+        +16.5    +12.6   18.1     65.9  u_syndrome_memory.g_lane[3].u_lane.write_data[11]$_SDFF_PP0_/QN -> g_syndrome_bank[3].u_bank.u_macro/wdata_in[11]
+        +16.5    +27.8   21.4     35.7  u_data_side.u_ingest.held_half[24]$_DFFE_PP_/QN -> u_data_side.u_bank_arbiter.ingest_bus[189]$_DFFE_PP_/SI
+        +16.9    +28.4   20.8     36.9  u_correction.b_syndrome[21]$_DFFE_PP_/QN -> u_correction.b_syndrome[23]$_DFFE_PP_/SI
+
+The full excerpt, with the worst path of each kind in full, is ``build/timing/a0/excerpt.txt`` after
+``make timing-excerpt``. It is not committed.
+
+
+Record of route-10
+------------------
+
+Until 46ff3d4 the A0 database was ``route-10``: the frozen RTL of f3d00f2 through the flow of c9e0164, whose
+power grid feeds the macros from M9 straps over them and keeps M6 1 um off their pin edges. This record takes
+its timing apart path by path and sets the clock tree's figures against the plan's targets (Mannheim-FEC
 specification, Clocking). Every figure rests on the macros' typical-only views, which the constraints
 derate by 10% on their own delays, so every figure below is an estimate.
 
 
 Database and runs
------------------
+~~~~~~~~~~~~~~~~~
 
 A fresh clone of commit dae6716 rebuilt ``route-10`` with ``make signoff TOOL_THREADS=8``. Its flow reports
 the figures of the ``route-10`` record (setup +0.24 ps, hold +13.66 ps, 7 tracks of overflow on 7 gcell
@@ -44,7 +216,7 @@ is spent.
 
 
 Slack by mode and corner
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +289,7 @@ times both corners in one session.
 
 
 Worst setup paths
------------------
+~~~~~~~~~~~~~~~~~
 
 At SS on the sign-off extraction the ten worst setup endpoints lie between +9.8 and +19.2 ps, and they fall
 into four groups:
@@ -161,7 +333,7 @@ corner than the fixed 65% input budget does.
 
 
 Common-path pessimism
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The 5% derates put the late and the early clock latency 10% of the insertion apart. Common-path pessimism
 removal gives back the part of it that the launch and capture clocks share. On the sign-off extraction it
@@ -196,7 +368,7 @@ corner (+9.1 ps at FF, skew +33 ps, no credit).
 
 
 Clock tree against the plan
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``clock-tree-10`` passed. Its insertion figures are late arrivals at SS with the 5% derate, so the clk
 mean of 373.4 ps is about 356 ps before derating. Before commit 1850395 the check counted the 24 macros' clock
@@ -244,7 +416,7 @@ set by the macro read path and the decoder logic, which a shallower tree does no
 
 
 Slew
-----
+~~~~
 
 With the case analysis on ``scan_en`` lifted, as sign-off judges slew, no pin is over 150 ps in either mode
 at either corner. The worst is 148.2 ps at SS (the scan enable pin of
@@ -254,7 +426,7 @@ at SS against 31 at FF (``timing-2``). On the flow's extraction the worst is 149
 
 
 From route-6 to route-7
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``route-7`` differs from ``route-6`` only in the port buffers that repair may no longer remove (commit
 90076e0), and sign-off's setup at SS fell from +31.6 ps (``signoff-3``) to +12.9 ps (``signoff-4``). The
@@ -271,7 +443,7 @@ as close before the grid of ``route-10`` changed the M5 and M6 over the macros.
 
 
 What was run and what was not
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Run: the excerpt on both extractions (``timing-1`` and ``timing-2``), each as four sessions of one thread,
   and the clock-tree check on the flow's extraction before and after commit 1850395, all into a build
