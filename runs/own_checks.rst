@@ -46,6 +46,14 @@ and failed as it should. The bad inputs are not kept.
    * - slew and hold groups (``b0-groups``)
      - a DEF path that does not exist
      - exit 1, "missing or empty input", before any file is read
+   * - goal count (``check-b0-count``)
+     - the B0 configuration of 9dc1040, whose goal divides by route-10's 146,149 cells, against the A0 DEF of
+       route-11; the configuration of 41783b7 (146,088) against route-12
+     - exit 1, "divides by 146,149, the layout has 146,088 cells"; exit 1, "divides by 146,088, the layout has
+       146,090 cells"
+   * - goal count, tests (``script-test``)
+     - a goal with another count, a formula with no divisor, no such goal, a DEF with no components, no DEF
+     - each of the five fails with exit 1
    * - model tests (``model-test``)
      - case files with one decoder vector bit and one golden word bit flipped; a model without the S5 check
      - 3 and 5 tests failed
