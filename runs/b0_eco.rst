@@ -260,7 +260,10 @@ extraction, aclk offset -5.0 ps, macro leads +32.3 to +60.6 ps), ``check-b0-slew
 ``check-b0-count`` and the equivalence of the B0 netlist with the RTL. ``make handoff`` passed on both
 revisions (integration.rst).
 
-No whole sign-off run of B0 on ``b0-2`` has been made yet, so B0 is not signed off.
+The whole B0 run ``signoff-8`` (``make signoff-b0`` in a fresh clone of 22acb60, on a copy of ``signoff-7``'s
+build folder) rebuilt ``b0-2`` byte for byte and ended in SIGNOFF PASS with nothing pending, with the same
+figures as ``b0-pre2`` and the 3% goal at 0.18% of 146,090, and the project's own checks passed after it
+(signoff.rst).
 
 
 What was run and what was not
@@ -271,7 +274,8 @@ What was run and what was not
   sign-off run ``signoff-6``; ``make checks-b0 equivalence-b0`` and ``make handoff`` on copies of that build
   folder; ``timing-b0-1`` (timing_b0.rst); ``route-11`` with ``b0-pre1`` and ``timing-3``; ``route-12``
   with ``timing-4``, ``b0-2``, ``b0-pre2``, ``make checks-b0 equivalence-b0`` and ``make handoff``.
-- Not run: a whole sign-off run of B0 on ``b0-2``.
+- Run: the whole B0 run ``signoff-8`` on ``b0-2``, with the own checks after it. Not run: ``signoff run
+  --release`` on either configuration.
 - The router's clock layer range serves only clock nets that reach no register or macro clock pin, so it was
   not tried on the leaf wire; the probe's rules were. No route check was run on ``b0-try1``.
 - The goals check errs in every ``--only`` run, because the bench and die area goals of the limits need

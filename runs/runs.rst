@@ -441,6 +441,16 @@ does not give the figure.
      - \-
      - \-
      - timing_b0.rst
+   * - signoff-8
+     - b0-2 on route-12, fresh clone of 22acb60 on a copy of signoff-7's build folder
+     - whole B0 sign-off run to its verdict (``make signoff-b0``), SIGNOFF PASS
+     - +8.6 (sign-off)
+     - 0
+     - +10.3 (sign-off, FF, 10 ps)
+     - \-
+     - 0
+     - 20,571
+     - signoff.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the

@@ -672,3 +672,94 @@ same database with the routed netlist, and all passed:
    * - clock tree
      - PASS, clk mean insertion 368.9 ps, skew 60.7 ps over 22,548 registers; aclk 363.9 ps, offset -5.0 ps;
        macro leads +32.2 to +60.5 ps (the flow's extraction)
+
+
+Whole B0 run to SIGNOFF PASS on b0-2
+------------------------------------
+
+Run ``signoff-8`` is ``make signoff-b0 TOOL_THREADS=8 B0_SIGNOFF_OPTIONS="--record -j 12"`` in a fresh clone of
+commit 22acb60, on a copy of ``signoff-7``'s build folder: make found A0 (``route-12``) up to date, since the
+flow's inputs are those of 46ff3d4, and ran the ECO (``b0-2``, 108 s on eight threads) to a DEF byte for byte
+that of the scratch ``b0-2`` that ``b0-pre2`` judged. The sign-off command ran to its verdict in 1 h 31 min
+and wrote the B0 rows of ``runs/signoff.csv``, which are committed as the command wrote them.
+
+::
+
+    PASS  bench        16 of 16 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 327 s
+    PASS  frozen       7 of 7 items passed, 565 s
+    PASS  rtl          7 of 7 items passed, 826 s
+    PASS  drc          3 of 3 items passed, 1186 s
+    PASS  electrical   13 of 13 items passed, 2662 s
+    PASS  slack        36 of 36 items passed, 2672 s
+    PASS  power        4 of 4 items passed, 3006 s
+    PASS  clocks       16 of 16 items passed, 4595 s
+    PASS  ir           2 of 2 items passed, 5111 s
+    PASS  routing      5 of 5 items passed, 5488 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS mannheim_fec_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The verdict is SIGNOFF PASS, with nothing in ``signoff/pending``. Every check passed: lock, size, design,
+bench (16 of 16), structure, coverage, equiv, mutants, gatesim (24 of 24), frozen (ports, pins, pin order,
+outline, clock tree, logic and placement unchanged), lvs (0 opens of 151,563 nets, 0 shorts), rtl,
+placement, drc (0 markers in the judged rules), crossings, grid, electrical (13 of 13: no pin over 100 ps in
+either mode at any corner, the clock pins included; worst 95.4 ps at SS on ``hold42194/Y``), parasitics,
+slack (36 of 36), corners, power (210.8 mW at TT), exceptions, constrained, clocks (16 of 16; port registers
+within 26.0 ps of the mean), sdc, macros, ir (1.96% on VDD at ``clkbuf_leaf_487_clk``, 1.53% on VSS at data
+bank 6), routing (0 opens, 0 shorts and 0 rule violations on 151,561 signal nets, nothing above M7) and goals
+(4 of 4, with the ECO's touched share at 0.18% of A0's 146,090 instances against 3%). Antenna, rebuilt,
+levels and faults were not applicable, and record wrote its 17 figures.
+
+The slack of the sign-off timing of B0, with 10 ps hold uncertainty and the macros' typical-only views
+(estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +8.6 ps
+     - +31.2 ps
+     - +104.1 ps
+     - +19.5 ps
+     - +146.7 ps
+     - +10.3 ps
+   * - shift
+     - +4,517.6 ps
+     - +31.2 ps
+     - +4,652.7 ps
+     - +19.5 ps
+     - +4,726.3 ps
+     - +10.3 ps
+
+After the sign-off command, ``make signoff-b0`` ran the project's own checks on the same build folder
+(``make checks-b0 equivalence-b0``), and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on b0-2 (signoff-8)
+   * - scan shift, all 16 chains
+     - PASS, 0 bits wrong
+   * - four-state simulation, routed netlist
+     - PASS, no control output unknown after reset
+   * - Vt mix
+     - PASS, SLVT 3.4% of 146,357 cells (RVT 88.7%, LVT 7.9%)
+   * - hold buffers
+     - PASS, 2,141 buffers, 167.8 um2 of 20,570.8 um2, 0.82%
+   * - clock tree
+     - PASS, clk mean insertion 368.9 ps, skew 60.8 ps over 22,548 registers; aclk 363.9 ps, offset -5.0 ps;
+       macro leads +32.3 to +60.6 ps (the flow's extraction)
+   * - data slew and hold under the B0 limits (``check-b0-slew``)
+     - PASS in both modes, no data net over 100 ps and no hold endpoint under 0
+   * - instance count of the 3% goal (``check-b0-count``)
+     - PASS, the goal divides by 146,090, the cells of route-12
+   * - equivalence of the B0 netlist with the RTL
+     - EQUIVALENT (exit 0)

@@ -9,8 +9,8 @@ every figure below is an estimate.
 
 Run ``timing-b0-2`` is ``make timing-excerpt REVISION=b0`` (commit 22acb60) on the routed DEF of ``b0-2`` and
 the extraction of the sign-off run ``b0-pre2`` (``--only electrical,slack,frozen,clocks,goals``) at SS and FF.
-It runs one timer session for each mode and corner, as sign-off does. No whole sign-off run of ``b0-2`` has
-been made yet.
+It runs one timer session for each mode and corner, as sign-off does. The whole run ``signoff-8`` on the same
+database reads the same worst slacks (signoff.rst).
 
 .. list-table::
    :header-rows: 1
