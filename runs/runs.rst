@@ -451,6 +451,26 @@ does not give the figure.
      - 0
      - 20,571
      - signoff.rst
+   * - release-a0
+     - route-12, fresh clone of e2bfacf on a copy of signoff-8's build folder
+     - whole release run (``signoff run --release``), SIGNOFF PASS, figures equal to signoff-7's record
+     - +8.4 (sign-off)
+     - 0
+     - +14.0 (sign-off, FF)
+     - \-
+     - 0
+     - 20,556
+     - signoff.rst
+   * - release-b0
+     - b0-2, fresh clone of e2bfacf on a copy of signoff-8's build folder
+     - whole B0 release run (``signoff run --release``), SIGNOFF PASS, figures equal to signoff-8's record
+     - +8.6 (sign-off)
+     - 0
+     - +10.3 (sign-off, FF, 10 ps)
+     - \-
+     - 0
+     - 20,571
+     - signoff.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the

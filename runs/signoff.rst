@@ -763,3 +763,56 @@ After the sign-off command, ``make signoff-b0`` ran the project's own checks on 
      - PASS, the goal divides by 146,090, the cells of route-12
    * - equivalence of the B0 netlist with the RTL
      - EQUIVALENT (exit 0)
+
+
+Release runs for release 1.0
+----------------------------
+
+The release runs apply the sign-off command's release bars, under which an open item fails, and compare
+each recorded figure with ``runs/signoff.csv`` (within 2%, slack within 2% of the period). They ran one at a
+time in a fresh clone of commit e2bfacf, on a copy of ``signoff-8``'s build folder: ``make gds route b0
+TOOL_THREADS=8`` found ``route-12`` and ``b0-2`` up to date (their DEFs byte for byte those of ``signoff-7``
+and ``signoff-8``) and merged both GDS again, which differ from the earlier ones only in the date of the
+header. Neither run wrote the record.
+
+Run ``release-a0`` is ``signoff run signoff/mannheim_fec.toml -D build=build -j 12 --release --out
+build/signoff/release_a0``. It ran to its verdict in 1 h 42 min::
+
+    PASS  slack        36 of 36 items passed, 3604 s
+    PASS  clocks       16 of 16 items passed, 5457 s
+    PASS  ir           2 of 2 items passed, 5707 s
+    PASS  routing      5 of 5 items passed, 6128 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mannheim_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report marks the run as a release run. The 28 checks that passed in ``signoff-7`` passed again, and the
+record check, not applicable there, found each of the 16 recorded A0 figures equal to its row in
+``runs/signoff.csv``: setup slack +8.4 ps and hold slack +14.0 ps, 210.75 mW, 20,556 um2 of cells, 1,519,697
+um of wire, 96,162 timed endpoints and 2 exceptions with no endpoint excepted. Of the 99 figures in the run's
+report, 98 equal those of ``signoff-7``'s report; the other is the RTL simulation's run time (5.4 s against
+3.9 s). The same two mutants survive as in ``signoff-7`` (the README's weaknesses).
+
+Run ``release-b0`` is ``signoff run signoff/mannheim_fec_b0.toml -D build=build -j 12 --release --out
+build/signoff/release_b0``, started when ``release-a0`` had ended. It ran to its verdict in 1 h 36 min::
+
+    PASS  frozen       7 of 7 items passed, 540 s
+    PASS  electrical   13 of 13 items passed, 3118 s
+    PASS  slack        36 of 36 items passed, 3128 s
+    PASS  clocks       16 of 16 items passed, 5010 s
+    PASS  ir           2 of 2 items passed, 5168 s
+    PASS  routing      5 of 5 items passed, 5776 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mannheim_fec_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report marks the run as a release run. The 29 checks that passed in ``signoff-8`` passed again, and the
+record check, not applicable there, found each of the 17 recorded B0 figures equal to its row in
+``runs/signoff.csv``: setup slack +8.6 ps and hold slack +10.3 ps with 10 ps uncertainty, the ECO's touched
+share of 0.18% of A0's instances, 210.81 mW, 20,571 um2 of cells, 1,520,290 um of wire and 96,162 timed
+endpoints. Of the 105 figures in the run's report, 104 equal those of ``signoff-8``'s report; the other is the
+RTL simulation's run time (5.0 s against 3.6 s).
+
+After both runs, ``make handoff TOOL_THREADS=8`` in the same clone built the views of both revisions and
+passed every one of its checks on each: the abstract, the timing views at SS, TT and FF, the netlist with its
+SPEF and the SDC of each mode, and the GDS copy (``doc/integration.rst``).
