@@ -64,7 +64,22 @@ $(HANDOFF_NETLIST): $(HANDOFF_SOURCE)/routed.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_SPEF): $(HANDOFF_SOURCE)/routed.spef
+# Parasitics from the sign-off command's own extraction of the revision's layout, so that the block
+# timed with the views reads the slack of its sign-off. Its one set of extraction rules serves every
+# corner, and the slow corner's file is the one handed off.
+HANDOFF_SIGNOFF_CONFIG = $(if $(filter a0,$(REVISION)),$(SIGNOFF_CONFIG),$(B0_SIGNOFF_CONFIG))
+HANDOFF_EXTRACTION = $(HANDOFF_WORK)/extraction
+HANDOFF_EXTRACTED_SPEF = $(HANDOFF_EXTRACTION)/parasitics/SS.spef
+HANDOFF_SIGNOFF_JOBS ?= 4
+
+$(HANDOFF_EXTRACTED_SPEF): $(HANDOFF_SOURCE)/routed.def $(HANDOFF_SOURCE)/mannheim_fec.gds $(HANDOFF_SIGNOFF_CONFIG)
+	@mkdir -p $(HANDOFF_WORK)
+	signoff run $(HANDOFF_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(HANDOFF_SIGNOFF_JOBS) --only parasitics --out $(HANDOFF_EXTRACTION) \
+	  > $(HANDOFF_WORK)/extraction.log 2>&1 || { tail -n 25 $(HANDOFF_WORK)/extraction.log; exit 1; }
+	grep -E '^(PASS|SIGNOFF)' $(HANDOFF_WORK)/extraction.log
+	test -s $@
+
+$(HANDOFF_SPEF): $(HANDOFF_EXTRACTED_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -87,9 +102,9 @@ $(HANDOFF_LEF): $(HANDOFF_ROUTED) $(FLOW_DIR)/handoff_abstract.tcl $(HANDOFF_SCR
 	$(call handoff_stage,abstract,abstract)
 
 # Timing views, one session a corner
-$(HANDOFF_DIR)/mannheim_fec_%.lib: $(HANDOFF_ROUTED) $(HANDOFF_SOURCE)/routed.spef $(HANDOFF_MODEL_SDC) \
+$(HANDOFF_DIR)/mannheim_fec_%.lib: $(HANDOFF_ROUTED) $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) \
     $(FLOW_DIR)/handoff_timing_model.tcl $(HANDOFF_SCRIPTS)
-	$(call handoff_stage,timing_model,timing_model_$*,CORNER=$*)
+	$(call handoff_stage,timing_model,timing_model_$*,CORNER=$* SPEF=$(HANDOFF_SPEF))
 
 # Checks of the views
 # Each check runs to its end however the others fare. The clock-to-output table of each corner is compared with the one before it in HANDOFF_CORNERS, so

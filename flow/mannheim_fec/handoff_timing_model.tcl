@@ -12,11 +12,11 @@ foreach liberty [dict get $corner_liberty_files $corner] {
 read_db [file join $build_dir routed.odb]
 puts "opened routed at corner $corner"
 
-# constrain without port drivers
+# constrain without port drivers, on the parasitics that are handed off
 # The SDC has no set_driving_cell, since the model would count the driver
 # into every arc and the chip would see its own driver twice.
 read_constraints 1
-read_spef [file join $build_dir routed.spef]
+read_spef $::env(SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
