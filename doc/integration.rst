@@ -197,7 +197,8 @@ routed database into ``$(BUILD)/handoff/<revision>`` and then checks. Views are 
      - the routed netlist with the 16 scan chains stitched, for flat timing, simulation and ATPG
    * - SPEF
      - ``mannheim_fec.spef``
-     - parasitics of the routed block, to go with the netlist (``read_spef -path``)
+     - parasitics of the routed block from the sign-off command's own extraction, to go with the netlist
+       (``read_spef -path``); one set of extraction rules serves every corner
    * - SDC
      - ``mannheim_fec_func.sdc``, ``mannheim_fec_shift.sdc``
      - the block's constraints by mode, with the port budgets above
@@ -212,7 +213,7 @@ Revisions
 ``make handoff`` builds and checks the views of A0 and then of B0, each in a make of its own, and
 ``make handoff REVISION=b0`` those of one revision. A0 is read from the flow's own routed files in
 ``$(BUILD)``. Any other revision is read from ``$(BUILD)/<revision>`` (``routed.odb``, ``routed.v``,
-``routed.spef`` and ``mannheim_fec.gds``), with its constraints from ``constraints/<revision>`` where that
+``routed.def`` and ``mannheim_fec.gds``), with its constraints from ``constraints/<revision>`` where that
 folder exists, so the B0 views come from the database that ``make b0`` writes, which make builds first. You can
 override the folder (``HANDOFF_SOURCE``) and each mode's SDC (``HANDOFF_FUNC_SDC``, ``HANDOFF_SHIFT_SDC``).
 
@@ -220,7 +221,7 @@ The views depend on the routed files alone, but make still follows those files b
 stamps. To build views from a routed folder whose stamps were made elsewhere, tell make to take the routed
 files as they are::
 
-   make handoff -o build/routed.odb -o build/routed.v -o build/routed.spef -o build/mannheim_fec.gds
+   make handoff -o build/routed.odb -o build/routed.v -o build/routed.def -o build/mannheim_fec.gds
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -230,10 +231,19 @@ the supply layers too, which would keep the chip's wires off the block entirely,
 cover on M1 to M7 and replaces it above by the block's own supply shapes: the M8 straps and the M8 pads of
 the via stacks (1,607 shapes). M9 carries only the supply pins and needs no obstruction.
 
-Each timing view is written in a router session of its own, with only that corner's cell libraries loaded,
-the routed SPEF and the functional constraints. With several corners loaded in one session, a fast view can
-take the slow corner's clock to output, which hides hold misses at the chip level. The constraints are a
-copy of the functional SDC without its ``set_driving_cell`` line (``$(BUILD)/handoff/<revision>.work/
+The SPEF is the sign-off command's own extraction of the revision's layout (``signoff run --only parasitics``
+on the revision's configuration, into ``$(BUILD)/handoff/<revision>.work/extraction``), so that the block
+timed with the views reads the slack of its sign-off. The command writes one file a corner from one set of
+extraction rules, and the three files of a run are byte for byte the same, so the slow corner's file is handed
+off. Timed in OpenSTA with this SPEF and the functional SDC at SS, the A0 netlist reads setup +8.4 ps, as in
+``signoff-7``. The flow's own extraction (``routed.spef``), which the views used up to commit c8cbb68, read
+-0.4 ps there. The extraction takes about 36 minutes a revision, since the check that it runs times both modes
+at every corner, one session after another.
+
+Each timing view is written in a router session of its own, with only that corner's cell libraries loaded, the
+handed-off SPEF and the functional constraints. With several corners loaded in one session, a fast view can
+take the slow corner's clock to output, which hides hold misses at the chip level. The constraints are a copy
+of the functional SDC without its ``set_driving_cell`` line (``$(BUILD)/handoff/<revision>.work/
 func_model.sdc``), because the view would otherwise count the port driver into every arc and the chip would
 see its own driver twice.
 
@@ -256,8 +266,8 @@ What the views leave out
   derate, and the kit has one set of extraction rules, so the same SPEF serves every corner. Every figure of
   the timing views is therefore an estimate. The views include the constraints' 5% on-chip variation, with
   the early values in the timing groups that carry an ``sdf_cond``.
-- The netlist has no taps, fillers or supply connections, and the SPEF has no entry for the 2,372 adder
-  carry outputs that nothing reads.
+- The netlist has no taps, fillers or supply connections, and the SPEF has no entry for the 2,415 drivers
+  without a load, most of them adder carry outputs that nothing reads.
 
 Checks
 ~~~~~~
@@ -288,14 +298,17 @@ Each check was seen to fail on a bad input: the router's own abstract (M8 and M9
 abstract without ``VDD``, the SS view given as the FF view (0 of 736 arrivals faster), and the SPEF of
 an earlier trim round (2,154 drivers without parasitics).
 
-``make handoff`` at commit 22acb60, on the build folder of ``route-12`` (A0, the flow of 46ff3d4) and its
-ECO (B0, ``b0-2``), built the views of both revisions, and every check passed. The latest clock to output of
-each view is below. TT arrivals are 0.70 to 0.74 of SS in both revisions, and FF arrivals 0.76 to 0.80 of
-TT. Each netlist links with 146,114 instances (A0) and 146,381 (B0) and 411 ports. On four threads each
-abstract took 5 s and each timing view 6 to 14 s, and the checks that time the whole netlist in each mode
-took most of the run. The views rest on the macros' typical-only views, so these figures are estimates.
-The same target at 7e7fb7e on ``route-10`` and ``b0-1`` had passed as well, with 694.4 ps (A0) and 691.5 ps
-(B0) at SS.
+``make handoff TOOL_THREADS=8`` with the hand-off targets of this commit, in a clone of e2bfacf, on the build
+folder of ``route-12`` (A0, the flow of 46ff3d4) and its ECO (B0, ``b0-2``), built the views of both
+revisions, and every check passed (B0's extraction ran with ``-j 12``, which left its time as it was). The
+extraction took 2,240 s for A0 and 2,147 s for B0, each timing view 7 to 10 s and each abstract 5 s. The
+latest clock to output of each view is below. TT arrivals are 0.71 to 0.74 of SS in both revisions, and FF
+arrivals 0.76 to 0.80 of TT. Each netlist links with 146,114 instances (A0) and 146,381 (B0) and 411 ports,
+and, timed with the handed-off SPEF and each mode's SDC at SS, reads setup +8.4 ps and hold +36.0 ps in func
+for A0 and +8.6 ps and +31.1 ps for B0 (sign-off: +8.4 and +35.4 ps, +8.6 and +31.2 ps). The views rest on the
+macros' typical-only views, so these figures are estimates. With the flow's own SPEF, the same target at
+22acb60 and at e2bfacf gave 691.2 ps (A0) and 691.6 ps (B0) at SS, and at 7e7fb7e on ``route-10`` and ``b0-1``
+694.4 ps and 691.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -305,10 +318,10 @@ The same target at 7e7fb7e on ``route-10`` and ``b0-1`` had passed as well, with
      - TT
      - FF
    * - A0
-     - 691.2 ps
-     - 499.1 ps
-     - 389.1 ps
+     - 699.0 ps
+     - 506.2 ps
+     - 395.5 ps
    * - B0
-     - 691.6 ps
-     - 499.4 ps
-     - 389.4 ps
+     - 699.5 ps
+     - 506.5 ps
+     - 395.9 ps

@@ -815,4 +815,8 @@ RTL simulation's run time (5.0 s against 3.6 s).
 
 After both runs, ``make handoff TOOL_THREADS=8`` in the same clone built the views of both revisions and
 passed every one of its checks on each: the abstract, the timing views at SS, TT and FF, the netlist with its
-SPEF and the SDC of each mode, and the GDS copy (``doc/integration.rst``).
+SPEF and the SDC of each mode, and the GDS copy. Timed with that SPEF, the flow's own extraction, the A0
+netlist read setup -0.4 ps in func at SS. The hand-off targets were then changed to hand off the sign-off
+command's own extraction (``signoff run --only parasitics``), and ``make handoff`` again in the same clone
+built and passed both revisions, with setup +8.4 ps (A0) and +8.6 ps (B0) at SS, as in sign-off
+(``doc/integration.rst``).
