@@ -761,5 +761,5 @@ The self-checking testbench is written from the interface, and ``design.json`` n
 
 There is one level, so no partition views or flat-timing merge are needed. ``signoff/mannheim_fec.toml``
 signs off the A0 database. The hold-and-slew ECO runs on the routed A0 database and is signed off by its own
-configuration with the same locked limits, a frozen table, 10 ps hold uncertainty and 100 ps maximum data
-transition. Runs and their records are kept in ``runs/``.
+configuration, which holds it to the B0 limits of the specification (every base limit, with 10 ps hold
+uncertainty and 100 ps maximum data transition), a frozen table and the 3% bound. Runs and their records are kept in ``runs/``.

@@ -1,6 +1,6 @@
 # Mannheim-FEC sign-off, revision B0
 
-include = "signoff/mannheim_fec.limits.toml"
+include = "signoff/mannheim_fec_b0.limits.toml"
 design = "design.json"
 
 # tool time-outs, scaled for about 145,000 placed cells
