@@ -77,8 +77,8 @@ the plan's review and R14 to R18 from the second review of the plan.
      - Update reads won the read ports over the sweep, and incomplete slots were swept, which gave about
        1,640 useful decodes per m256 period (1.28 passes) before any correction.
      - serious
-     - The sweep has priority on the read ports, except that it leaves them to a waiting deposit for at most
-       two cycles in three. It reads ahead up to four words a cycle into a FIFO and skips incomplete slots
+     - The sweep has priority on the read ports, except that it leaves them to a waiting deposit in two
+       cycles of every three. It reads ahead up to four words a cycle into a FIFO and skips incomplete slots
        and zero syndromes.
      - ``+test=workload`` (decodes dispatched per period)
    * - R10

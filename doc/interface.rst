@@ -196,17 +196,19 @@ while the core discards words before B[0]. From T(0) on, ``in_ready`` is low fro
 word of B[i] is taken to the end of T(i), and it is high in the first cycle of T(i+1). If T(i+1) begins in
 the cycle after the last word of B[i], ``in_ready`` stays high.
 
-While a block still has words to come and arrives at or below the line rate of the mode, ``in_ready`` is
-high. A block that arrives faster than the line rate can see ``in_ready`` fall before its last word, at any
-point of the period. Its row syndromes wait in a short queue while the syndrome memory is busy with the new
-pair's clear, the column syndromes of the previous block and the sweep, and ``in_ready`` falls while that
-queue is nearly full. No word is lost, and the period still ends as stated above.
+While a block still has words to come and arrives at or below the line rate of the mode, ``in_ready`` is high.
+A block arrives at or below the line rate when no L consecutive cycles of its period take more than
+ceil(L x W / P) of its W input words. A block that arrives faster than the line rate can see ``in_ready`` fall
+before its last word, at any point of the period. Its row syndromes wait in a short queue while the syndrome
+memory is busy with the new pair's clear, the column syndromes of the previous block and the sweep, and
+``in_ready`` falls while that queue is nearly full. No word is lost, and the period still ends as stated above.
 
 A period therefore lasts at least P cycles, which sets the highest input rate. At m256, with ``in_valid`` and
 ``out_ready`` high in every cycle, every period lasts exactly 512 cycles and ``in_ready`` never falls after it
 first rises. In the other modes the same holds when the deinterleaver sends at the line rate, with the words
-of each block spread evenly over its period. A late deinterleaver or a stalled client stretches the period,
-and no word is lost.
+of each block spread evenly over its period (word k in cycle 1 + floor(k (P-1) / (W-1)) of the period, so that
+the last word comes in its P-th cycle). A late deinterleaver or a stalled client stretches the period, and no
+word is lost.
 
 
 Client link
@@ -331,14 +333,17 @@ have no effect.
    * - [31:7]
      - zero
 
+A read returns STATUS as it stands in the ``clk`` cycle before its AR handshake edge. [6] is set from the cycle
+that begins with the edge at which word 0 of B[0] is taken.
+
 The six counters live in the core. Each is 32 bits wide, adds all events of one cycle at once, saturates at
 0xFFFFFFFF and clears on a core reset. They include events of every pair, including results of a pair that
 has just left the window. A read of a counter or of STATUS returns a copy that is taken at the ``aclk`` edge
 of the AR handshake. An event reaches its counter at the second ``clk`` edge after the cycle in which it
 happens, so the copy holds every event up to the third ``clk`` cycle before that edge and none of the last
 two. Each of the 32 bits is taken at that one edge, so a read never mixes two counts.
-BLOCKS_IN, BLOCKS_OUT and ALIGN_ERRORS count a link transfer within four ``clk`` cycles of it, and a read
-whose AR handshake comes later includes it.
+BLOCKS_IN, BLOCKS_OUT and ALIGN_ERRORS count a link transfer from the third ``clk`` edge after the edge of
+the transfer, so a read whose AR handshake is at that edge or later includes it and an earlier read does not.
 
 The slave holds one write and one read at a time, and every ready and valid it drives comes from a register,
 so no input reaches an output in the same cycle. It takes a write only when both the address and the data
@@ -355,16 +360,18 @@ Resets
 ------
 
 Both resets are synchronous and active low. A reset takes effect at the first edge of its clock that samples
-it low, and one such edge is enough. A word or request that the block takes at that edge is dropped, and a
-word that the client takes at that edge is delivered. Cycle 0 below is the first cycle of the reset's clock
-in which the reset is high again.
+it low, and one such edge is enough. A word or request that the block takes at that edge is dropped, a word
+that the client takes at that edge is delivered, and an AXI response that the master takes at that edge is
+delivered. Cycle 0 below is the first cycle of the reset's clock in which the reset is high again.
 
 Core reset alone (``rst_n`` low, ``aresetn`` high)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - From the cycle after the first edge with ``rst_n`` low, ``in_ready`` and ``out_valid`` are low. Every block
   in flight is dropped, and a block that was partly transferred to the client is cut short.
-- The counters clear and read as zero while ``rst_n`` is low. STATUS[4] is 1, STATUS[5] and STATUS[6] are 0.
+- The counters clear at the first edge with ``rst_n`` low. A read whose AR handshake is at that edge returns
+  the count before the clear, and later reads while ``rst_n`` is low return zero. STATUS[4] is 1, STATUS[5]
+  and STATUS[6] are 0.
 - At every ``clk`` edge that samples ``rst_n`` low, the active mode is loaded from MODE. STATUS[1:0]
   follows it.
 - The AXI slave keeps working, and MODE is unchanged.
@@ -462,7 +469,7 @@ the core.
    * - syndrome read port
      - sweep read and a deposit or update read in one cycle
      - The sweep read goes first and the other waits. While a row or column deposit waits, the sweep leaves
-       the read ports free for at most two cycles in three, so the deposits keep pace with the ingest and
+       the read ports free in two cycles of every three, so the deposits keep pace with the ingest and
        the strip reader.
    * - syndrome word
      - decodes of two codewords that share a bit (one in each of two neighbouring pairs)

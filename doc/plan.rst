@@ -245,7 +245,7 @@ lane's write-back lands within three cycles of its read. Every lane read is comp
 that lane still in flight and takes the youngest match's value from a forward path, one multiplexer behind
 the SRAM read. A read and a write of one word in the same cycle return the old word, and the forward path
 covers that case too. The sweep has priority on the read ports and reads up to four words a cycle, but it
-leaves them to a waiting deposit for at most two cycles in three (rule 10).
+leaves them to a waiting deposit in two cycles of every three (rule 10).
 
 
 Rules that close the known hazards
@@ -288,7 +288,7 @@ Rules that close the known hazards
     visit if it swept the same pair or a neighbour, have reached the syndromes. Two codewords that share a
     bit lie in neighbouring pairs, so neither is decoded while the other's flip of that bit is on its way,
     which would otherwise flip the bit in every pass. The sweep has priority on the syndrome read ports, and
-    it yields them to a waiting row or column deposit for at most two cycles in three.
+    it yields them to a waiting row or column deposit in two cycles of every three.
 11. At every ``aclk`` edge that samples both resets low, MODE is loaded with m256. The active mode takes MODE
     at the next ``clk`` edge that samples ``rst_n`` low, because the core does not sample ``aresetn``, which
     arrives too late in the ``aclk`` cycle for a ``clk`` register. At power-up ``rst_n`` must therefore stay
@@ -505,10 +505,11 @@ At the design pre-FEC bit error rate of 4e-3 an m256 block holds about 65,536 x 
 update budget of 512 flips a period covers them twice over, for the repeated and wrong flips of iterative
 decoding.
 
-The design error rate holds from B[1] on. Pair 0 after a core reset is never decoded, so B[0] is corrected
-through pair 1 alone, one codeword for each of its bits instead of two, and at 4e-3 some columns of B[0]
-hold more errors than one codeword can correct. The stress run therefore puts a rate of 1e-3 into B[0] and
-4e-3 into every later block.
+The design error rate is the load that the decode and update budgets are sized for. Beyond three errors in a
+codeword, no output error rate is promised. The design error rate holds from B[1] on. Pair 0 after a core
+reset is never decoded, so B[0] is corrected through pair 1 alone, one codeword for each of its bits instead
+of two, and at 4e-3 some columns of B[0] hold more errors than one codeword can correct. The stress run
+therefore puts a rate of 1e-3 into B[0] and 4e-3 into every later block.
 
 Latency
 ~~~~~~~
