@@ -621,6 +621,70 @@ module fec_window_tb;
       check(unit_dropped == dropped_before + 1 && unit_mismatches() == 0 && unit_read_errors == 0,
             "update whose pair leaves before its write is dropped");
     end
+
+    // A row of the current pair in slot 4 waits in its port across the slide into slot 0, whose
+    // clear runs over addresses below every word of slot 4. As a row of the previous pair it must
+    // not wait for that clear.
+    $display("[%0d] memory: row deposit of the previous pair waiting in its port at the slide", cycle);
+    begin
+      int lane;
+      int address;
+      int word;
+      int wait_cycles;
+      bit taken_during_clear;
+      logic [63:0] old_word;
+
+      // walk to slot 4
+      while (unit_cur_slot != 3'd4) begin
+        unit_slide();
+        while (!unit_clear_done) @(negedge clk);
+      end
+      unit_idle(4);
+
+      // row 200 of slot 4 is word 612, lane 2, address 61
+      word = 128 * 4 + 100;
+      lane = word % 10;
+      address = word / 10;
+      old_word = unit_peek(lane, address);
+
+      // hold the lane with sweep reads so that the row stays in its port
+      unit_sweep_read = '0;
+      unit_sweep_read[lane] = 1'b1;
+      unit_sweep_address[lane] = 6'(address);
+      unit_row_valid = 1'b1;
+      unit_row_previous = 1'b0;
+      unit_row_row = 8'd200;
+      unit_row_syndrome = 30'h15a5a5a;
+      do @(posedge clk); while (!unit_row_ready);
+      @(negedge clk);
+      unit_row_valid = 1'b0;
+      unit_idle(2);
+
+      // slide into slot 0 with the row still waiting
+      check(u_unit_memory.port_valid[2], "row waits in its port before the slide");
+      unit_slide();
+      check(unit_cur_slot == 3'd0, "new pair uses slot 0");
+      unit_idle(2);
+      unit_sweep_read = '0;
+
+      // free lane: the row goes at once while the clear still runs
+      wait_cycles = 0;
+      taken_during_clear = 1'b0;
+      while (u_unit_memory.port_valid[2] && wait_cycles < 40) begin
+        @(posedge clk);
+        if (u_unit_memory.port_ready[2] && !unit_clear_done) taken_during_clear = 1'b1;
+        @(negedge clk);
+        wait_cycles++;
+      end
+      check(wait_cycles <= 1 && taken_during_clear,
+            $sformatf("previous pair's row deposit goes ahead of the clear (%0d cycles after the lane is free)",
+                      wait_cycles));
+      while (!unit_clear_done) @(negedge clk);
+      unit_idle(6);
+      check(unit_peek(lane, address) == ((old_word ^ {34'd0, 30'h15a5a5a}) | {32'd0, 2'b01, 30'd0}),
+            "previous pair's row deposit lands in its own slot");
+      check(unit_mismatches() == 0 && unit_read_errors == 0, "other slots keep their words");
+    end
     unit_check_enable = 1'b0;
   endtask
 
