@@ -74,7 +74,6 @@ module fec_syndrome_memory
   logic [PORTS-1:0][SEQ_W-1:0]                     in_seq;
   logic [PORTS-1:0]                                in_mark;
   logic [PORTS-1:0][1:0]                           port_marked;
-  logic [PORTS-1:0]                                port_mark;
   logic [PORTS-1:0]                                port_valid;
   logic [PORTS-1:0]                                port_ready;
   logic [PORTS-1:0][SYNDROME_MACROS-1:0]           port_lane;
@@ -144,7 +143,7 @@ module fec_syndrome_memory
   assign in_xor[2] = place(row_dep_row[0], row_dep_syndrome);
   assign in_set[2] = row_dep_row[0] ? {2'b01, 2'b00} : {2'b00, 2'b01};
   assign in_seq[2] = row_dep_previous ? cur_seq - 1'b1 : cur_seq;
-  assign in_mark[2] = !row_dep_previous;
+  assign in_mark[2] = 1'b0;
   assign row_dep_ready = in_ready[2] && (clear_done || row_dep_previous);
 
   // A crossing update of the incoming pair comes from a flip in the strip buffer on a row that the
@@ -184,7 +183,6 @@ module fec_syndrome_memory
       .in_seq      (in_seq[p]),
       .in_mark     (in_mark[p]),
       .marked      (port_marked[p]),
-      .out_mark    (port_mark[p]),
       .out_valid   (port_valid[p]),
       .out_ready   (port_ready[p]),
       .out_lane    (port_lane[p]),
@@ -294,19 +292,34 @@ module fec_syndrome_memory
   end
 
   // A row of the incoming pair may update only a word that its lane has
-  // cleared; the lane clears its words in address order. Even words of a
-  // column deposit live in even lanes and odd words in odd ones, so each
-  // lane sees one column port and keeps four requesters.
+  // cleared; the lane clears its words in address order. The row is known
+  // by its own pair number, because a row that entered its port as the
+  // current pair belongs to the previous pair after a slide and must not
+  // wait for the new slot's clear. Even words of a column deposit live in
+  // even lanes and odd words in odd ones, so each lane sees one column port
+  // and keeps four requesters.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < SYNDROME_MACROS; k++) begin
         eligible[p][k] = port_valid[p] && port_lane[p][k] && !clearing_all && !(p < 2 && k % 2 != p);
-        if (p == 2 && port_mark[p] && clearing_pair && port_address[p] >= clear_address[k]) begin
+        if (p == 2 && port_seq[p] == cur_seq && clearing_pair && port_address[p] >= clear_address[k]) begin
           eligible[p][k] = 1'b0;
         end
       end
     end
   end
+
+  // deposits of older pairs never wait for the clear
+  logic [2:0] older_deposit_held;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      older_deposit_held[p] = port_valid[p] && port_seq[p] != cur_seq && !clearing_all
+                           && eligible[p] != port_lane[p];
+    end
+  end
+
+  older_deposit_free : assert property (@(posedge clk) disable iff (!rst_n) older_deposit_held == '0);
 
   // grant each lane to one port, in port order
   always_comb begin

@@ -14,7 +14,6 @@ module fec_syndrome_port
   input  logic [SEQ_W-1:0]           in_seq,
   input  logic                       in_mark,
   output logic [1:0]                 marked,
-  output logic                       out_mark,
 
   output logic                       out_valid,
   input  logic                       out_ready,
@@ -95,8 +94,6 @@ module fec_syndrome_port
       mark[write_pointer] <= in_mark;
     end
   end
-
-  assign out_mark = mark[read_pointer];
 
   // marks of the entries held
   always_comb begin
