@@ -4,7 +4,8 @@
 module mannheim_fec_tb;
   import mannheim_fec_tb_pkg::*;
 
-  localparam int MAX_BLOCKS = 20;
+  localparam int MAX_BLOCKS = 64;
+  localparam int CASE_BLOCKS = 20;
   localparam int MAX_PAYLOAD_WORDS = 452;
   localparam int MAX_EVENTS = 512;
   localparam longint RUN_CYCLE_LIMIT = 150000;
@@ -115,15 +116,29 @@ module mannheim_fec_tb;
   int payload_mismatches = 0;
 
   int reason_count[string];
+  int kind_count[string];
 
   // Report a failed check; a reason seen three times is counted but no longer printed
+  // Reasons that differ only in their numbers, such as the cycle, are one kind, and a kind is printed ten
+  // times.
   function automatic void fail(input string reason);
+    string kind;
     failures++;
     if (!reason_count.exists(reason)) begin
       reason_count[reason] = 0;
     end
     reason_count[reason]++;
-    if (reason_count[reason] <= 3) begin
+    kind = "";
+    for (int k = 0; k < reason.len(); k++) begin
+      if (reason[k] < "0" || reason[k] > "9") begin
+        kind = {kind, reason.substr(k, k)};
+      end
+    end
+    if (!kind_count.exists(kind)) begin
+      kind_count[kind] = 0;
+    end
+    kind_count[kind]++;
+    if (reason_count[reason] <= 3 && kind_count[kind] <= 10) begin
       $display("BENCH FAIL at cycle %0d: %s", cycle, reason);
       $error("%s", reason);
     end
@@ -529,6 +544,81 @@ module mannheim_fec_tb;
     end
   endfunction
 
+  // Shuffle the first count entries of a list
+  function automatic void shuffle(ref int list[256], input int count);
+    int pick;
+    int kept;
+    for (int k = count - 1; k > 0; k--) begin
+      pick = random_below(k + 1);
+      kept = list[k];
+      list[k] = list[pick];
+      list[pick] = kept;
+    end
+  endfunction
+
+  // Add one error to every row and every column of blocks first..last
+  function automatic void inject_permutation_errors(input int first, input int last);
+    int column[256];
+    for (int b = first; b <= last; b++) begin
+      for (int r = 0; r < m; r++) begin
+        column[r] = r;
+      end
+      shuffle(column, m);
+      for (int r = 0; r < m; r++) begin
+        flip_error(b, r, column[r]);
+      end
+    end
+  endfunction
+
+  // Add two errors to every even row and one to every odd row, one to every even column and two to every
+  // odd column of blocks first..last
+  // Row r of B[s] and column r of B[s-1] then hold three errors together. Each block is a permutation plus
+  // a matching of even rows to odd columns, redrawn where the two would share a position.
+  function automatic void inject_three_error_codewords(input int first, input int last);
+    int column[256];
+    int extra[256];
+    int pick;
+    int kept;
+    bit clash;
+    for (int b = first; b <= last; b++) begin
+      for (int r = 0; r < m; r++) begin
+        column[r] = r;
+      end
+      shuffle(column, m);
+      for (int k = 0; k < m / 2; k++) begin
+        extra[k] = 2 * k + 1;
+      end
+      shuffle(extra, m / 2);
+      do begin
+        clash = 1'b0;
+        for (int k = 0; k < m / 2; k++) begin
+          if (extra[k] == column[2 * k]) begin
+            pick = random_below(m / 2);
+            kept = extra[k];
+            extra[k] = extra[pick];
+            extra[pick] = kept;
+            clash = 1'b1;
+          end
+        end
+      end while (clash);
+      for (int r = 0; r < m; r++) begin
+        flip_error(b, r, column[r]);
+      end
+      for (int k = 0; k < m / 2; k++) begin
+        flip_error(b, 2 * k, extra[k]);
+      end
+    end
+  endfunction
+
+  // Leave the payload of blocks first..last unchecked
+  function automatic void ignore_payload_blocks(input int first, input int last);
+    for (int b = first; b <= last; b++) begin
+      for (int w = 0; w < payload_words; w++) begin
+        payload_mask[b][w] = '0;
+      end
+    end
+  endfunction
+
   // Whether an error at (block, row, column) would be alone in both its codewords
   function automatic bit isolated_position(input int block, input int row, input int column);
     return codeword_errors(block, row) == 0 && codeword_errors(block + 1, column) == 0;
@@ -730,7 +820,10 @@ module mannheim_fec_tb;
     JOB_ISOLATED_ERRORS,
     JOB_CASE,
     JOB_FAILING_ROWS,
-    JOB_REVIEW_ERRORS
+    JOB_REVIEW_ERRORS,
+    JOB_PERMUTATION_ERRORS,
+    JOB_THREE_ERRORS,
+    JOB_IGNORE_PAYLOAD
   } job_t;
 
   job_t job_kind;
@@ -764,6 +857,9 @@ module mannheim_fec_tb;
         JOB_CASE: job_result = inject_case(job_argument[0], 1'b1, job_flag);
         JOB_FAILING_ROWS: inject_failing_rows(job_argument[0], job_argument[1], job_argument[2], job_argument[3] != 0);
         JOB_REVIEW_ERRORS: inject_review_errors(job_argument[0]);
+        JOB_PERMUTATION_ERRORS: inject_permutation_errors(job_argument[0], job_argument[1]);
+        JOB_THREE_ERRORS: inject_three_error_codewords(job_argument[0], job_argument[1]);
+        JOB_IGNORE_PAYLOAD: ignore_payload_blocks(job_argument[0], job_argument[1]);
         default: fail("bench: unknown job");
       endcase
       job_done = job_request;
@@ -801,6 +897,18 @@ module mannheim_fec_tb;
     run_job(JOB_REVIEW_ERRORS, blocks);
   endtask
 
+  task automatic add_permutation_errors(input int first, input int last);
+    run_job(JOB_PERMUTATION_ERRORS, first, last);
+  endtask
+
+  task automatic add_three_error_codewords(input int first, input int last);
+    run_job(JOB_THREE_ERRORS, first, last);
+  endtask
+
+  task automatic ignore_payload(input int first, input int last);
+    run_job(JOB_IGNORE_PAYLOAD, first, last);
+  endtask
+
   // transmitter and client controls
   int transmit_block = 0;
   int transmit_word_index = 0;
@@ -817,6 +925,7 @@ module mannheim_fec_tb;
   int sob_override_word[16];
   bit sob_override_value[16];
   bit expect_line_rate = 1'b0;
+  bit expect_latency = 1'b0;
   bit pace_line_rate = 1'b0;
   int pace_credit = 0;
   int early_ready_drops = 0;
@@ -855,6 +964,7 @@ module mannheim_fec_tb;
   int block_source[256];
   longint first_in_cycle[256];
   longint last_in_cycle[256];
+  longint last_out_cycle[256];
   real worst_latency = 0.0;
   bit traffic_seen = 1'b0;
   longint last_stall_cycle = -1;
@@ -1206,6 +1316,11 @@ module mannheim_fec_tb;
         if (latency > worst_latency) begin
           worst_latency = latency;
         end
+        if (expect_latency && latency > 8.0) begin
+          fail($sformatf("B[%0d] left %0.2f periods after its word 0 was taken, over eight", blocks_out,
+                         latency));
+        end
+        last_out_cycle[blocks_out] = cycle;
 
         // Count a block as served by a ready client only when out_ready was high in every cycle from its
         // first word in to its last payload word out, so the stalled parts of a run stay out of this figure.
@@ -1230,6 +1345,13 @@ module mannheim_fec_tb;
       if (expect_line_rate && cycle - period_first_cycle + 1 != period) begin
         fail($sformatf("T(%0d) lasted %0d cycles with steady traffic, not %0d", period_index,
                        cycle - period_first_cycle + 1, period));
+
+        // Show whether the release of B[i-6] held the period
+        if (period_index >= 6) begin
+          $display("bench: T(%0d) began in cycle %0d, B[%0d] left in its cycle %0d", period_index,
+                   period_first_cycle, period_index - 6,
+                   last_out_cycle[period_index - 6] - period_first_cycle + 1);
+        end
       end
       period_index++;
       period_first_cycle = cycle + 1;
@@ -1320,6 +1442,20 @@ module mannheim_fec_tb;
     wait (cycle >= RUN_CYCLE_LIMIT);
     fail($sformatf("watchdog: the run did not finish within %0d cycles", RUN_CYCLE_LIMIT));
     finish_run();
+  end
+
+  // Watchdog of a load segment, armed by its test
+  string segment_name = "";
+  longint segment_deadline = 0;
+
+  initial begin
+    forever begin
+      wait (segment_deadline != 0 && cycle >= segment_deadline);
+      if (segment_deadline != 0 && cycle >= segment_deadline) begin
+        fail($sformatf("watchdog: the %s did not finish by cycle %0d", segment_name, segment_deadline));
+        finish_run();
+      end
+    end
   end
 
   task automatic finish_run();
@@ -1667,7 +1803,7 @@ module mannheim_fec_tb;
     if (bench_mode != mode || phase == PHASE_RUN) begin
       change_mode(mode);
     end
-    new_segment(MAX_BLOCKS, GOLDEN_SEED);
+    new_segment(CASE_BLOCKS, GOLDEN_SEED);
     blocks = 10;
     all_clean = 1'b1;
     for (int k = 0; k < count; k++) begin
@@ -1941,7 +2077,7 @@ module mannheim_fec_tb;
     if (bench_mode != mode) begin
       change_mode(mode);
     end
-    new_segment(MAX_BLOCKS, GOLDEN_SEED);
+    new_segment(CASE_BLOCKS, GOLDEN_SEED);
     add_case(case_number, blocks, clean);
     add_isolated_errors(0, blocks - 1, 4, 0, m - 1);
     stall_percent = 25;
@@ -2018,7 +2154,7 @@ module mannheim_fec_tb;
     if (bench_mode != mode || phase == PHASE_RUN) begin
       change_mode(mode);
     end
-    new_segment(MAX_BLOCKS, GOLDEN_SEED);
+    new_segment(CASE_BLOCKS, GOLDEN_SEED);
     add_case(case_a, blocks, clean);
     add_case(case_b, blocks, clean);
 
@@ -2234,6 +2370,106 @@ module mannheim_fec_tb;
     check_counters(1'b0, released_error_count(blocks), payload_mismatches == 0);
   endtask
 
+  // Line-rate loads
+  // Each load starts from a core reset at m256, draws its errors from its own seed (+load_seed overrides
+  // it) and runs with in_valid and out_ready high in every cycle.
+  int load_seed = -1;
+  int load_start_failures = 0;
+
+  task automatic start_load(input string name, input int blocks, input int seed,
+                            input logic [31:0] payload_seed);
+    if (bench_mode != MODE_M256 || phase == PHASE_RUN) begin
+      change_mode(MODE_M256);
+    end
+    if (load_seed >= 0) begin
+      seed = load_seed;
+    end
+    seed_random(longint'(seed));
+    segment_name = name;
+    load_start_failures = failures;
+    $display("bench: %s, %0d blocks, seed %0d", name, blocks, seed);
+    new_segment(blocks, payload_seed);
+  endtask
+
+  // Send the blocks with the line rate and the latency checked, under the segment watchdog
+  task automatic run_load(input int blocks);
+    segment_deadline = cycle + (blocks + 10) * period * 3 / 2;
+    expect_line_rate = 1'b1;
+    expect_latency = 1'b1;
+    run_segment(blocks, 0);
+    expect_line_rate = 1'b0;
+    expect_latency = 1'b0;
+  endtask
+
+  task automatic end_load();
+    segment_deadline = 0;
+    $display("bench: %s done, %0d checks failed in it", segment_name, failures - load_start_failures);
+  endtask
+
+  // Check the counters of a load whose every codeword holds at most three errors
+  task automatic check_exact_counters(input int errors);
+    logic [31:0] data;
+    axi_read(ADDRESS_FAILED, data);
+    if (data != 0) begin
+      fail($sformatf("FAILED is %0d with at most three errors in every codeword", data));
+    end
+    axi_read(ADDRESS_CORRECTED, data);
+    if (data != errors) begin
+      fail($sformatf("CORRECTED is %0d for %0d errors sent", data, errors));
+    end
+  endtask
+
+  // One error in every row and every column of B[0] to B[57]
+  task automatic test_strip_load();
+    int blocks;
+    blocks = 63;
+    start_load("strip read load", blocks, 1, 32'h51a1b10c);
+    add_permutation_errors(0, 57);
+    run_load(blocks);
+    check_counters(1'b1, released_error_count(blocks), payload_mismatches == 0);
+    end_load();
+  endtask
+
+  // Random errors at 8e-3 from B[1] to B[7] and 2e-3 in B[0], where the release must not wait for correction
+  // The payload may keep errors at this load, so it goes unchecked. Seven clean blocks follow, so that the
+  // window is clean and the counters stand still when they are read.
+  task automatic test_release_load();
+    int blocks;
+    blocks = 15;
+    start_load("release load", blocks, 11, 32'h4e1ea5e0);
+    add_random_errors(0, 0, 131);
+    add_random_errors(1, 7, 524);
+    ignore_payload(0, blocks - 1);
+    run_load(blocks);
+    check_counters(1'b1, 0, 1'b0);
+    end_load();
+  endtask
+
+  // Random errors at 4e-3 from B[1] on and 1e-3 in B[0], over T(5), T(10) and T(15), which build their pair
+  // in slot 0
+  task automatic test_slot_zero_load();
+    int blocks;
+    blocks = 16;
+    start_load("slot 0 load", blocks, 246, 32'h5107a0a0);
+    add_random_errors(0, 0, 66);
+    add_random_errors(1, blocks - 1, 262);
+    run_load(blocks);
+    check_counters(1'b0, released_error_count(blocks), payload_mismatches == 0);
+    end_load();
+  endtask
+
+  // Three errors in every codeword of pairs 1 to 33, from errors in B[0] to B[33]
+  task automatic test_three_error_load();
+    int blocks;
+    blocks = 39;
+    start_load("three-error load", blocks, 22, 32'h3e77c0de);
+    add_three_error_codewords(0, 33);
+    run_load(blocks);
+    check_counters(1'b1, released_error_count(blocks), payload_mismatches == 0);
+    check_exact_counters(errors_in_blocks(0, 33));
+    end_load();
+  endtask
+
   // Run selection
   initial begin
     string test;
@@ -2243,6 +2479,9 @@ module mannheim_fec_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("load_seed=%d", load_seed)) begin
+      load_seed = -1;
     end
     seed_random(longint'(seed));
     build_tables();
@@ -2263,8 +2502,20 @@ module mannheim_fec_tb;
       "alignment": test_alignment();
       "beyond_reach": test_beyond_reach();
       "axi": test_axi();
-      "review": test_review();
-      "stress": test_stress();
+      "review": begin
+        test_review();
+        test_strip_load();
+        test_three_error_load();
+      end
+      "stress": begin
+        test_stress();
+        test_release_load();
+        test_slot_zero_load();
+      end
+      "strip_load": test_strip_load();
+      "release_load": test_release_load();
+      "slot_zero_load": test_slot_zero_load();
+      "three_error_load": test_three_error_load();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
