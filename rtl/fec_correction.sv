@@ -47,14 +47,14 @@ module fec_correction
   output logic [ROW_W-1:0]                        own_row,
   output logic [SYNDROME_W-1:0]                   own_syndrome,
 
-  // crossing syndrome update
-  output logic                                    cross_valid,
-  input  logic                                    cross_ready,
-  output logic                                    cross_visit,
-  output logic [2:0]                              cross_slot,
-  output logic [SEQ_W-1:0]                        cross_seq,
-  output logic [ROW_W-1:0]                        cross_row,
-  output logic [SYNDROME_W-1:0]                   cross_syndrome,
+  // crossing syndrome updates, one stream for the even lanes and one for the odd
+  output logic [1:0]                              cross_valid,
+  input  logic [1:0]                              cross_ready,
+  output logic [1:0]                              cross_visit,
+  output logic [1:0][2:0]                         cross_slot,
+  output logic [1:0][SEQ_W-1:0]                   cross_seq,
+  output logic [1:0][ROW_W-1:0]                   cross_row,
+  output logic [1:0][SYNDROME_W-1:0]              cross_syndrome,
 
   // counter events
   output logic [2:0]                              fail_count,
@@ -62,7 +62,7 @@ module fec_correction
 );
 
   localparam int ENTRY_W = TAG_W + SYNDROME_W + 2 + 3 * POSITION_W;
-  localparam int CROSS_DEPTH = 8;
+  localparam int CROSS_DEPTH = 4;
   localparam int CROSS_W = 1 + 3 + SEQ_W + ROW_W + SYNDROME_W;
   localparam int BUFFER_LSB = SEQ_W + ROW_W;
   localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 2);
@@ -381,7 +381,7 @@ module fec_correction
     endcase
   end
 
-  // flip register and crossing FIFO
+  // flip register and crossing FIFOs
   logic                  flip_loaded;
   logic                  flip_column_part;
   logic [2:0]            flip_items;
@@ -398,18 +398,15 @@ module fec_correction
   logic [2:0]            cross_push;
   logic [SEQ_W-1:0]      cross_target;
   logic [2:0]            cross_target_slot;
+  logic [2:0]            load_items;
+  logic [1:0][1:0]       load_cross_need;
+  logic [1:0][1:0]       flip_cross_need;
+  logic [1:0]            cross_space;
+  logic [1:0][2:0]       cross_count_next;
 
-  logic [CROSS_W-1:0]    cross_entry [CROSS_DEPTH];
-  logic [2:0]            cross_write_pointer;
-  logic [2:0]            cross_read_pointer;
-  logic [3:0]            cross_count;
-  logic                  cross_space;
-  logic                  cross_head_valid;
-  logic                  cross_pop;
-  logic                  cross_out_valid;
-  logic                  cross_out_free;
-  logic                  cross_open;
-  logic [1:0]            cross_pushes;
+  logic [1:0][2:0]       cross_count;
+  logic [1:0]            cross_out_valid;
+  logic [1:0][1:0]       cross_busy;
 
   // A departed own update is dropped one cycle later, off the handshake path.
   assign own_free = !own_valid_reg || own_ready;
@@ -515,8 +512,44 @@ module fec_correction
     end
   end
 
-  assign cross_space = (cross_count <= 4'(CROSS_DEPTH - 3));
-  assign flip_valid = flip_loaded && cross_space;
+  // crossing updates of the flip word being loaded, by lane parity
+  always_comb begin
+    load_items = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (next_record[k]) begin
+        load_items = load_items | engine_items[k];
+      end
+    end
+    for (int half = 0; half < 2; half++) begin
+      load_cross_need[half] = '0;
+      for (int k = 0; k < 3; k++) begin
+        load_cross_need[half] = load_cross_need[half] + 2'(load_items[k] && engine_cross_row[k][1] == 1'(half));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flip_cross_need <= '0;
+    end else if (flip_load) begin
+      flip_cross_need <= load_cross_need;
+    end
+  end
+
+  // A flip waits until both crossing FIFOs have room for its updates. The room is decided a cycle
+  // ahead from the next FIFO counts, so flip_valid leaves a register for the data side.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cross_space <= '1;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        cross_space[half] <= (cross_count_next[half] + 3'(flip_load ? load_cross_need[half] : flip_cross_need[half])
+                              <= 3'(CROSS_DEPTH));
+      end
+    end
+  end
+
+  assign flip_valid = flip_loaded && (&cross_space);
   assign flip_accept = flip_valid && flip_ready;
 
   // A column bit updates pair i-1 while it is in the window; a row bit
@@ -535,50 +568,99 @@ module fec_correction
     cross_push = (flip_accept && allowed) ? flip_items : 3'b000;
   end
 
-  assign cross_pushes = 2'(cross_push[0]) + 2'(cross_push[1]) + 2'(cross_push[2]);
+  // Word w of the syndrome memory lives in lane w mod 10, so bit 1 of the crossing row picks the
+  // lane parity. Each parity has its own FIFO and update port, so an update that waits for its
+  // lane holds back only the updates of the same parity.
+  for (genvar half = 0; half < 2; half++) begin : g_cross
+    logic [CROSS_W-1:0] entry [CROSS_DEPTH];
+    logic [1:0]         write_pointer;
+    logic [1:0]         read_pointer;
+    logic [2:0]         pushes;
+    logic               head_valid;
+    logic               pop;
+    logic               out_free;
+    logic               open;
 
-  always_ff @(posedge clk) begin
-    logic [2:0] slot;
-    slot = cross_write_pointer;
-    for (int k = 0; k < 3; k++) begin
-      if (cross_push[k]) begin
-        cross_entry[slot] <= {flip_visit, cross_target_slot, cross_target, flip_cross_row[k], flip_power};
-        slot = slot + 1'b1;
+    always_comb begin
+      pushes = '0;
+      for (int k = 0; k < 3; k++) begin
+        pushes = pushes + 3'(cross_push[k] && flip_cross_row[k][1] == 1'(half));
       end
     end
-  end
 
-  // crossing output register; a departed update is dropped there
-  assign cross_head_valid = (cross_count != '0);
-  assign cross_open = (age_of(cross_seq, cur_seq) <= SEQ_W'(PAIRS - 1));
-  assign cross_valid = cross_out_valid && cross_open;
-  assign cross_out_free = !cross_out_valid || cross_ready || !cross_open;
-  assign cross_pop = cross_head_valid && cross_out_free;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cross_out_valid <= 1'b0;
-    end else if (cross_out_free) begin
-      cross_out_valid <= cross_head_valid;
+    // write the updates of this parity in item order
+    always_ff @(posedge clk) begin
+      logic [1:0] slot;
+      slot = write_pointer;
+      for (int k = 0; k < 3; k++) begin
+        if (cross_push[k] && flip_cross_row[k][1] == 1'(half)) begin
+          entry[slot] <= {flip_visit, cross_target_slot, cross_target, flip_cross_row[k], flip_power};
+          slot = slot + 1'b1;
+        end
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (cross_pop) begin
-      {cross_visit, cross_slot, cross_seq, cross_row, cross_syndrome} <= cross_entry[cross_read_pointer];
-    end
-  end
+    // output register; a departed update is dropped there
+    assign head_valid = (cross_count[half] != '0);
+    assign open = (age_of(cross_seq[half], cur_seq) <= SEQ_W'(PAIRS - 1));
+    assign cross_valid[half] = cross_out_valid[half] && open;
+    assign out_free = !cross_out_valid[half] || cross_ready[half] || !open;
+    assign pop = head_valid && out_free;
+    assign cross_count_next[half] = cross_count[half] + pushes - 3'(pop);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cross_write_pointer <= '0;
-      cross_read_pointer <= '0;
-      cross_count <= '0;
-    end else begin
-      cross_write_pointer <= cross_write_pointer + 3'(cross_pushes);
-      cross_read_pointer <= cross_read_pointer + 3'(cross_pop);
-      cross_count <= cross_count + 4'(cross_pushes) - 4'(cross_pop);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cross_out_valid[half] <= 1'b0;
+      end else if (out_free) begin
+        cross_out_valid[half] <= head_valid;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        {cross_visit[half], cross_slot[half], cross_seq[half], cross_row[half], cross_syndrome[half]}
+          <= entry[read_pointer];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        cross_count[half] <= '0;
+      end else begin
+        write_pointer <= write_pointer + 2'(pushes);
+        read_pointer <= read_pointer + 2'(pop);
+        cross_count[half] <= cross_count_next[half];
+      end
+    end
+
+    // visits of the updates held
+    always_comb begin
+      cross_busy[half] = '0;
+      if (cross_out_valid[half]) cross_busy[half][cross_visit[half]] = 1'b1;
+      for (int e = 0; e < CROSS_DEPTH; e++) begin
+        if (3'(2'(e) - read_pointer) < cross_count[half]) begin
+          cross_busy[half][entry[e][CROSS_W-1]] = 1'b1;
+        end
+      end
+    end
+
+    // the flip's room check keeps the FIFO from overflowing
+    cross_fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      cross_count[half] <= 3'(CROSS_DEPTH));
+
+    // the registered room equals the room of the present counts
+    cross_space_current : assert property (@(posedge clk) disable iff (!rst_n)
+      cross_space[half] == (cross_count[half] + 3'(flip_cross_need[half]) <= 3'(CROSS_DEPTH)));
+
+    // every update leaves on the port of its lane parity
+    cross_lane_parity : assert property (@(posedge clk) disable iff (!rst_n)
+      cross_out_valid[half] |-> (cross_row[half][1] == 1'(half)));
+
+    // crossing updates never name a pair outside the window
+    cross_in_window : assert property (@(posedge clk) disable iff (!rst_n)
+      cross_valid[half] |-> (age_of(cross_seq[half], cur_seq) <= SEQ_W'(PAIRS - 1)));
   end
 
   // own syndrome of the decoded codeword
@@ -702,16 +784,7 @@ module fec_correction
     if (engine_valid) results_busy[engine_visit] = 1'b1;
     if (flip_loaded) results_busy[flip_visit] = 1'b1;
     if (own_valid_reg) results_busy[own_visit] = 1'b1;
-    if (cross_out_valid) results_busy[cross_visit] = 1'b1;
-    for (int e = 0; e < CROSS_DEPTH; e++) begin
-      if (4'(3'(e) - cross_read_pointer) < cross_count) begin
-        results_busy[cross_entry[e][CROSS_W-1]] = 1'b1;
-      end
-    end
+    results_busy = results_busy | cross_busy[0] | cross_busy[1];
   end
-
-  // crossing updates never name a pair outside the window
-  cross_in_window : assert property (@(posedge clk) disable iff (!rst_n)
-    cross_valid |-> (age_of(cross_seq, cur_seq) <= SEQ_W'(PAIRS - 1)));
 
 endmodule

@@ -39,14 +39,14 @@ module fec_syndrome_memory
   input  logic [ROW_W-1:0]                                own_row,
   input  logic [SYNDROME_W-1:0]                           own_syndrome,
 
-  // crossing codeword of a flipped bit
-  input  logic                                            cross_valid,
-  output logic                                            cross_ready,
-  input  logic                                            cross_visit,
-  input  logic [2:0]                                      cross_slot,
-  input  logic [SEQ_W-1:0]                                cross_seq,
-  input  logic [ROW_W-1:0]                                cross_row,
-  input  logic [SYNDROME_W-1:0]                           cross_syndrome,
+  // crossing codeword of a flipped bit, even lanes and odd lanes
+  input  logic [1:0]                                      cross_valid,
+  output logic [1:0]                                      cross_ready,
+  input  logic [1:0]                                      cross_visit,
+  input  logic [1:0][2:0]                                 cross_slot,
+  input  logic [1:0][SEQ_W-1:0]                           cross_seq,
+  input  logic [1:0][ROW_W-1:0]                           cross_row,
+  input  logic [1:0][SYNDROME_W-1:0]                      cross_syndrome,
 
   // sweep reads, data one cycle later
   input  logic [SYNDROME_MACROS-1:0]                      sweep_read,
@@ -62,10 +62,12 @@ module fec_syndrome_memory
   output logic [SYNDROME_MACROS-1:0][63:0]                bank_write_data
 );
 
-  localparam int PORTS = 5;
+  localparam int PORTS = 6;
   localparam int CLEAR_STEPS = 13;
+  localparam logic [SYNDROME_MACROS-1:0] EVEN_LANES = 10'h155;
+  localparam logic [SYNDROME_MACROS-1:0] ODD_LANES = 10'h2aa;
 
-  // request ports: column deposit (two words), row deposit, own, crossing
+  // request ports: column deposit (two words), row deposit, own, crossing (two lane parities)
   logic [PORTS-1:0]                                in_valid;
   logic [PORTS-1:0]                                in_ready;
   logic [PORTS-1:0][9:0]                           in_word;
@@ -150,11 +152,10 @@ module fec_syndrome_memory
   // A crossing update of the incoming pair comes from a flip in the strip buffer on a row that the
   // strip reader read during the clear. Own and crossing updates of that pair wait for the whole
   // clear, which would otherwise zero them.
-  logic own_allowed;
-  logic cross_allowed;
+  logic       own_allowed;
+  logic [1:0] cross_allowed;
 
   assign own_allowed = (own_seq != cur_seq) || pair_cleared;
-  assign cross_allowed = (cross_seq != cur_seq) || pair_cleared;
 
   assign in_valid[3] = own_valid && own_allowed;
   assign in_word[3] = {own_slot, own_row[7:1]};
@@ -164,16 +165,23 @@ module fec_syndrome_memory
   assign in_mark[3] = own_visit;
   assign own_ready = in_ready[3] && own_allowed;
 
-  assign in_valid[4] = cross_valid && cross_allowed;
-  assign in_word[4] = {cross_slot, cross_row[7:1]};
-  assign in_xor[4] = place(cross_row[0], cross_syndrome);
-  assign in_set[4] = '0;
-  assign in_seq[4] = cross_seq;
-  assign in_mark[4] = cross_visit;
-  assign cross_ready = in_ready[4] && cross_allowed;
+  // Crossing updates come in two streams by lane parity. Each port reaches the lanes of its parity
+  // only, so a lane still sees one crossing port and keeps four requesters.
+  for (genvar half = 0; half < 2; half++) begin : g_cross
+    assign cross_allowed[half] = (cross_seq[half] != cur_seq) || pair_cleared;
+    assign in_valid[4 + half] = cross_valid[half] && cross_allowed[half];
+    assign in_word[4 + half] = {cross_slot[half], cross_row[half][7:1]};
+    assign in_xor[4 + half] = place(cross_row[half][0], cross_syndrome[half]);
+    assign in_set[4 + half] = '0;
+    assign in_seq[4 + half] = cross_seq[half];
+    assign in_mark[4 + half] = cross_visit[half];
+    assign cross_ready[half] = in_ready[4 + half] && cross_allowed[half];
+  end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    fec_syndrome_port u_port (
+    fec_syndrome_port #(
+      .LANES ((p == 4) ? EVEN_LANES : (p == 5) ? ODD_LANES : '1)
+    ) u_port (
       .clk         (clk),
       .rst_n       (rst_n),
       .in_valid    (in_valid[p]),
@@ -346,7 +354,7 @@ module fec_syndrome_memory
   end
 
   // own and crossing updates of each visit not yet in their lanes
-  assign update_busy = port_marked[3] | port_marked[4];
+  assign update_busy = port_marked[3] | port_marked[4] | port_marked[5];
 
   always_comb begin
     for (int k = 0; k < SYNDROME_MACROS; k++) begin

@@ -2,7 +2,9 @@
 
 module fec_syndrome_port
   import fec_pkg::*;
-(
+#(
+  parameter logic [SYNDROME_MACROS-1:0] LANES = '1
+) (
   input  logic                       clk,
   input  logic                       rst_n,
 
@@ -109,10 +111,13 @@ module fec_syndrome_port
   end
 
   assign out_valid = (count != 2'd0);
-  assign out_lane = entry_lane[read_pointer];
+  assign out_lane = entry_lane[read_pointer] & LANES;
   assign out_address = entry_address[read_pointer];
   assign out_xor = entry_xor[read_pointer];
   assign out_set = entry_set[read_pointer];
   assign out_seq = entry_seq[read_pointer];
+
+  // the port only takes words of the lanes it reaches
+  lanes_reached : assert property (@(posedge clk) disable iff (!rst_n) push |-> ((lane & ~LANES) == '0));
 
 endmodule

@@ -86,6 +86,7 @@ module fec_window_tb;
   logic [SEQ_W-1:0]                                unit_cross_seq = '0;
   logic [7:0]                                      unit_cross_row = '0;
   logic [29:0]                                     unit_cross_syndrome = '0;
+  logic [1:0]                                      unit_cross_ready_half;
   logic [SYNDROME_MACROS-1:0]                      unit_sweep_read = '0;
   logic [SYNDROME_MACROS-1:0][SYNDROME_ADDR_W-1:0] unit_sweep_address = '0;
   logic [SYNDROME_MACROS-1:0][63:0]                unit_sweep_data;
@@ -125,13 +126,13 @@ module fec_window_tb;
     .own_seq          (unit_own_seq),
     .own_row          (unit_own_row),
     .own_syndrome     (unit_own_syndrome),
-    .cross_valid      (unit_cross_valid),
-    .cross_ready      (unit_cross_ready),
-    .cross_visit      (1'b0),
-    .cross_slot       (unit_slot_of(unit_cross_seq)),
-    .cross_seq        (unit_cross_seq),
-    .cross_row        (unit_cross_row),
-    .cross_syndrome   (unit_cross_syndrome),
+    .cross_valid      ({unit_cross_valid && unit_cross_row[1], unit_cross_valid && !unit_cross_row[1]}),
+    .cross_ready      (unit_cross_ready_half),
+    .cross_visit      (2'b00),
+    .cross_slot       ({2{unit_slot_of(unit_cross_seq)}}),
+    .cross_seq        ({2{unit_cross_seq}}),
+    .cross_row        ({2{unit_cross_row}}),
+    .cross_syndrome   ({2{unit_cross_syndrome}}),
     .sweep_read       (unit_sweep_read),
     .sweep_address    (unit_sweep_address),
     .sweep_data       (unit_sweep_data),
@@ -142,6 +143,9 @@ module fec_window_tb;
     .bank_write_address (unit_bank_write_address),
     .bank_write_data    (unit_bank_write_data)
   );
+
+  // the crossing update goes to the port of its lane parity
+  assign unit_cross_ready = unit_cross_ready_half[unit_cross_row[1]];
 
   for (genvar k = 0; k < SYNDROME_MACROS; k++) begin : g_unit_bank
     fec_syndrome_bank u_bank (
@@ -652,11 +656,11 @@ module fec_window_tb;
   logic [SEQ_W-1:0]                                own_seq;
   logic [7:0]                                      own_row;
   logic [29:0]                                     own_syndrome;
-  logic                                            cross_valid;
-  logic                                            cross_ready;
-  logic [SEQ_W-1:0]                                cross_seq;
-  logic [7:0]                                      cross_row;
-  logic [29:0]                                     cross_syndrome;
+  logic [1:0]                                      cross_valid;
+  logic [1:0]                                      cross_ready;
+  logic [1:0][SEQ_W-1:0]                           cross_seq;
+  logic [1:0][7:0]                                 cross_row;
+  logic [1:0][29:0]                                cross_syndrome;
   logic [SYNDROME_MACROS-1:0]                      sweep_read;
   logic [SYNDROME_MACROS-1:0][SYNDROME_ADDR_W-1:0] sweep_address;
   logic [SYNDROME_MACROS-1:0][63:0]                sweep_data;
@@ -666,8 +670,8 @@ module fec_window_tb;
   logic                                            update_waiting;
   logic                                            own_visit;
   logic [2:0]                                      own_slot;
-  logic                                            cross_visit;
-  logic [2:0]                                      cross_slot;
+  logic [1:0]                                      cross_visit;
+  logic [1:0][2:0]                                 cross_slot;
   logic [DECODERS-1:0]                             dispatch_valid;
   logic [DECODERS-1:0][29:0]                       dispatch_syndrome;
   logic [DECODERS-1:0][TAG_W-1:0]                  dispatch_tag;
@@ -1086,7 +1090,9 @@ module fec_window_tb;
         end
       end
 
-      if (cross_valid && int'(4'(cur_seq - cross_seq)) > 4) cross_window_errors++;
+      for (int half = 0; half < 2; half++) begin
+        if (cross_valid[half] && int'(4'(cur_seq - cross_seq[half])) > 4) cross_window_errors++;
+      end
       if (u_correction.own_valid_reg && !u_correction.own_open) own_drops_seen++;
     end
     hold_previous <= hold;
