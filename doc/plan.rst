@@ -333,6 +333,11 @@ A sweep read returns two slots, so the decoders need ``DECODERS`` / 2 reads a cy
 The sweep reads four words a cycle, which leaves room to skip incomplete slots and zero syndromes and still
 keep every decoder fed.
 
+Each accepted result takes the correction unit one cycle for every data word that it flips, up to three.
+Under a heavy load the correction path, not the decoders, therefore sets the pace, and dispatch is held while
+the result queues are full. With three errors in every codeword an m256 period carries 384 flipped bits, in
+at most 384 data words, from at least 128 results.
+
 Data bank cycles
 ~~~~~~~~~~~~~~~~
 
@@ -375,8 +380,9 @@ The table counts the accesses of each bank of a buffer in one period, and what i
 
 At m256 a block is 512 words, half in each bank. At m192 the 192 rows fill 384 slot words, and at m128 the 128
 rows use word 0 alone, which alternates between the banks. The release reads both words of a row in every
-mode, so at m128 it reads both banks for each of the 128 rows. The correction unit sustains one flipped word a
-cycle, P read-modify-writes or 2P bank accesses a period. The window buffers alone offer 8P, so correction
+mode, so at m128 it reads both banks for each of the 128 rows. The correction unit issues at most one flipped
+word a cycle, P read-modify-writes or 2P bank accesses a period. With three errors in every codeword it needs
+at most 384 words a period at m256, three quarters of that. The window buffers alone offer 8P, so correction
 uses at most a quarter of what is left to it.
 
 Strip reader
@@ -464,6 +470,12 @@ would need 512 reads at m256 and 384 at m192, no less than P, so it could never 
 
 Syndrome lanes
 ~~~~~~~~~~~~~~
+
+Requests reach the lanes through six ports: one for each word of a column deposit, one for row deposits, one
+for own updates and two for crossing updates. The column ports and the crossing ports are split by lane
+parity, so each lane serves four ports, in the order column, row, own, crossing. The correction unit queues
+crossing updates in two FIFOs of four entries, one for each lane parity, so two crossing updates can go out
+in one cycle, and an update that waits for its lane holds back only its own parity.
 
 Per period, the lanes carry one read-modify-write for each row deposit (m), each word of column syndromes
 (m/2) and each syndrome update. The design budget of one flipped bit a cycle bounds the updates to P crossing
