@@ -215,6 +215,27 @@ foreach {kind options} $kinds {
   }
 }
 
+# paths between the core clock and the AXI clock, both ways
+# Their slacks bound the skew between the clk and aclk pins that the block allows: aclk later than clk eats
+# the hold slack of clk to aclk and the setup slack of aclk to clk, and aclk earlier the other two.
+say ""
+say "register paths between clk and aclk, worst of each check (ps)"
+foreach {from to} {clk aclk aclk clk} {
+  if {[llength [get_clocks -quiet $from]] != 1 || [llength [get_clocks -quiet $to]] != 1} {
+    fail "no clocks $from and $to in the $mode constraints"
+  }
+  foreach {side check} {max setup min hold} {
+    set launch [all_registers -clock [get_clocks $from] -clock_pins]
+    set capture [all_registers -clock [get_clocks $to] -data_pins]
+    set rows [worst_rows $side 1 [list -group_path_count 1 -from $launch -to $capture]]
+    if {[llength $rows] == 0} {
+      say [format "%-4s to %-4s %-5s no constrained path" $from $to $check]
+    } else {
+      say [format "%-4s to %-4s %-5s %s" $from $to $check [format_row [lindex $rows 0]]]
+    }
+  }
+}
+
 # common-path pessimism removal
 progress "timing without CRPR"
 set with_crpr [list [user_ps [worst_slack -max]] [user_ps [worst_slack -min]]]
