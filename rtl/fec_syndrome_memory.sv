@@ -329,6 +329,9 @@ module fec_syndrome_memory
 
   older_deposit_free : assert property (@(posedge clk) disable iff (!rst_n) older_deposit_held == '0);
 
+  // a slot clear ends within its period, so the next clear never starts over an unfinished one
+  clear_within_period : assert property (@(posedge clk) disable iff (!rst_n) period_start |-> !clearing_pair);
+
   // grant each lane to one port, in port order
   always_comb begin
     logic taken;
