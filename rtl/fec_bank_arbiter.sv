@@ -6,8 +6,10 @@ module fec_bank_arbiter
   input  logic         clk,
   input  logic         rst_n,
 
-  // window numbering
+  // window numbering and the release block's buffer closed to flips
+  input  logic [3:0]   cur_seq,
   input  logic [2:0]   cur_buffer,
+  input  logic         release_closed,
 
   // ingest writes for the next cycle, one per bank of the buffer
   input  logic [1:0]   write_valid,
@@ -21,8 +23,8 @@ module fec_bank_arbiter
   input  logic [1:0][7:0]   strip_read_address,
   output logic         strip_read_grant,
   output logic [1:0][127:0] strip_read_data,
+  output logic [1:0][127:0] strip_read_flips,
   output logic         strip_flips_waiting,
-  output logic         strip_read_wait,
   input  logic         strip_busy,
   input  logic         strip_index,
   input  logic [8:0]   strip_row,
@@ -39,6 +41,7 @@ module fec_bank_arbiter
   input  logic         flip_valid,
   output logic         flip_ready,
   input  logic [2:0]   flip_buffer,
+  input  logic [3:0]   flip_block_seq,
   input  logic [7:0]   flip_row,
   input  logic         flip_word,
   input  logic [127:0] flip_mask,
@@ -79,6 +82,7 @@ module fec_bank_arbiter
   logic [SLOTS-1:0][3:0]   slot_bank;
   logic [SLOTS-1:0][7:0]   slot_address;
   logic [SLOTS-1:0][127:0] slot_data;
+  logic [SLOTS-1:0][127:0] slot_mask;
 
   // compare a word with every read-modify-write in flight
   function automatic logic in_flight(input logic [3:0] bank, input logic [7:0] address);
@@ -87,15 +91,6 @@ module fec_bank_arbiter
     match |= data_valid && data_bank == bank && data_address == address;
     for (int slot = 0; slot < SLOTS; slot++) begin
       match |= slot_valid[slot] && slot_bank[slot] == bank && slot_address[slot] == address;
-    end
-    return match;
-  endfunction
-
-  function automatic logic queued(input logic [3:0] bank, input logic [7:0] address);
-    logic match;
-    match = 1'b0;
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      match |= queue_valid[entry] && queue_bank[entry] == bank && queue_address[entry] == address;
     end
     return match;
   endfunction
@@ -136,36 +131,34 @@ module fec_bank_arbiter
     && !((|write_valid) && release_reading && write_buffer == release_read_buffer)
     && !(strip_read_valid && release_reading && strip_read_buffer == release_read_buffer));
 
-  // strip reads wait for accepted, queued and in-flight flips of the same word
+  // Accept every flip offered, but keep only those whose block can still take them. B[i-6] takes
+  // none once its release has begun, and older blocks none at all, so the flips of a departed pair
+  // can neither hold the release back nor reach a buffer that the next block reuses.
   logic       accept;
+  logic       keep;
   logic [3:0] accept_bank;
-  logic       strip_blocked;
+  logic [3:0] flip_age;
+  logic       flip_stale;
 
   assign accept = flip_valid && flip_ready;
   assign accept_bank = {flip_buffer, flip_row[0] ^ flip_word};
+  assign flip_age = cur_seq - flip_block_seq;
+  assign flip_stale = (flip_age > 4'd6) || (flip_age == 4'd6 && release_closed);
+  assign keep = accept && !flip_stale;
 
-  always_comb begin
-    strip_blocked = 1'b0;
-    for (int half = 0; half < 2; half++) begin
-      strip_blocked |= accept && accept_bank == {strip_read_buffer, half[0]} && flip_row == strip_read_address[half];
-      strip_blocked |= queued({strip_read_buffer, half[0]}, strip_read_address[half]);
-      strip_blocked |= in_flight({strip_read_buffer, half[0]}, strip_read_address[half]);
-    end
-  end
+  // Strip reads never wait. The flips of the word not yet written are folded into its data instead.
+  assign strip_read_grant = strip_read_valid;
 
-  assign strip_read_grant = strip_read_valid && !strip_blocked;
+  // Release reads never wait either. A flip of the release buffer still in flight at the first read
+  // is dropped in that cycle, and a write-back picked before it lands ahead of the read.
+  assign release_read_grant = release_read_valid;
 
-  // release reads wait for in-flight flips
-  logic release_blocked;
+  // flips of the release block in flight once its read has begun
+  logic [2:0] release_buffer;
 
-  always_comb begin
-    release_blocked = 1'b0;
-    for (int half = 0; half < 2; half++) begin
-      release_blocked |= in_flight({release_read_buffer, half[0]}, release_read_address);
-    end
-  end
-
-  assign release_read_grant = release_read_valid && !release_blocked;
+  function automatic logic dropped(input logic [3:0] bank);
+    return release_closed && bank[3:1] == release_buffer;
+  endfunction
 
   // write back one slot whose bank is free
   logic [SLOTS-1:0] slot_ready;
@@ -197,7 +190,6 @@ module fec_bank_arbiter
   assign writing = |slot_write;
 
   // pick the next flip: release buffer first, then the oldest whose bank is free
-  logic [2:0] release_buffer;
   logic [2:0] in_flight_count;
   logic       room;
   logic [QUEUE_DEPTH-1:0] eligible;
@@ -261,8 +253,9 @@ module fec_bank_arbiter
     end
   end
 
-  // place an accepted flip in the lowest free entry; flip_ready promises one
+  // place a kept flip in the lowest free entry; flip_ready promises one
   logic [QUEUE_DEPTH-1:0] place;
+  logic [QUEUE_DEPTH-1:0] queue_dropped;
   logic [QUEUE_DEPTH-1:0] next_valid;
 
   always_comb begin
@@ -270,22 +263,18 @@ module fec_bank_arbiter
     for (int entry = QUEUE_DEPTH - 1; entry >= 0; entry--) begin
       if (!queue_valid[entry]) begin
         place = '0;
-        place[entry] = accept;
+        place[entry] = keep;
       end
     end
   end
 
-  assign next_valid = (queue_valid & ~pick) | place;
-
-  // A blocked strip read stops asking for the banks from the next cycle on, so that the flip it
-  // waits for can be written. The word's position holds while the read waits.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      strip_read_wait <= 1'b0;
-    end else begin
-      strip_read_wait <= strip_blocked;
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue_dropped[entry] = dropped(queue_bank[entry]);
     end
   end
+
+  assign next_valid = (queue_valid & ~pick & ~queue_dropped) | place;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -331,19 +320,20 @@ module fec_bank_arbiter
     end else begin
       logic placed;
       access_valid <= select;
-      data_valid <= access_valid;
+      data_valid <= access_valid && !dropped(access_bank);
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (slot_write[slot]) begin
+        if (slot_write[slot] || dropped(slot_bank[slot])) begin
           slot_valid[slot] <= 1'b0;
         end
       end
-      placed = 1'b0;
+      placed = dropped(data_bank);
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (data_valid && !placed && (!slot_valid[slot] || slot_write[slot])) begin
           slot_valid[slot] <= 1'b1;
           slot_bank[slot] <= data_bank;
           slot_address[slot] <= data_address;
           slot_data[slot] <= modified;
+          slot_mask[slot] <= data_mask;
           placed = 1'b1;
         end
       end
@@ -437,8 +427,21 @@ module fec_bank_arbiter
   logic [BUFFERS-1:0] strip_data_select;
   logic [BUFFERS-1:0] release_access_select;
   logic [BUFFERS-1:0] release_data_select;
+  logic               strip_access_valid;
+  logic [2:0]         strip_access_buffer;
+  logic [1:0][7:0]    strip_access_address;
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strip_access_valid <= 1'b0;
+    end else begin
+      strip_access_valid <= strip_read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    strip_access_buffer <= strip_read_buffer;
+    strip_access_address <= strip_read_address;
     strip_access_select <= strip_read_grant ? buffer_decode(strip_read_buffer) : '0;
     strip_data_select <= strip_access_select;
     release_access_select <= release_read_grant ? buffer_decode(release_read_buffer) : '0;
@@ -456,9 +459,94 @@ module fec_bank_arbiter
     end
   end
 
+  // Flips of the strip words that the bank has not yet taken. In the cycle after the grant the
+  // queue holds every flip accepted up to the grant, and the flip accepted now, which saw the
+  // advanced position, is not in it yet. No flip of the two words was written or picked since
+  // the grant, because the strip held both banks, and any written before the grant landed ahead
+  // of the read. So exactly the flips that the read misses are folded in.
+  function automatic logic strip_word(input logic [3:0] bank, input logic [7:0] address, input int half);
+    return bank == {strip_access_buffer, half[0]} && address == strip_access_address[half];
+  endfunction
+
+  // Gate the mask of every queue entry of a strip word and XOR them in a balanced tree, because
+  // one word can have several queued flips.
+  logic [1:0][QUEUE_DEPTH-1:0] queue_match;
+  logic [1:0][7:0][127:0]      queue_term;
+  logic [1:0][3:0][127:0]      queue_sum_4;
+  logic [1:0][1:0][127:0]      queue_sum_2;
+  logic [1:0][127:0]           queue_fold;
+
+  if (QUEUE_DEPTH != 8) begin : g_queue_tree_checked
+    $error("the queue fold tree takes eight entries");
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        queue_match[half][entry] = queue_valid[entry] && strip_word(queue_bank[entry], queue_address[entry], half);
+        queue_term[half][entry] = queue_match[half][entry] ? queue_mask[entry] : 128'd0;
+      end
+      for (int index = 0; index < 4; index++) begin
+        queue_sum_4[half][index] = queue_term[half][2 * index] ^ queue_term[half][2 * index + 1];
+      end
+      for (int index = 0; index < 2; index++) begin
+        queue_sum_2[half][index] = queue_sum_4[half][2 * index] ^ queue_sum_4[half][2 * index + 1];
+      end
+      queue_fold[half] = queue_sum_2[half][0] ^ queue_sum_2[half][1];
+    end
+  end
+
+  // At most one read-modify-write of a word is in flight, so the data stage and the write-back
+  // slots need only a multiplexer. The access stage never holds a flip of the strip words,
+  // because no flip of the strip buffer is picked in a grant cycle.
+  logic [1:0][SLOTS:0]   flight_match;
+  logic [1:0][127:0]     flight_fold;
+  logic [1:0][127:0]     fold;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      flight_match[half][SLOTS] = data_valid && strip_word(data_bank, data_address, half);
+      flight_fold[half] = flight_match[half][SLOTS] ? data_mask : 128'd0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        flight_match[half][slot] = slot_valid[slot] && strip_word(slot_bank[slot], slot_address[slot], half);
+        flight_fold[half] |= flight_match[half][slot] ? slot_mask[slot] : 128'd0;
+      end
+      fold[half] = queue_fold[half] ^ flight_fold[half];
+    end
+  end
+
+  one_flight_per_word : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(flight_match[0]) && $onehot0(flight_match[1]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strip_read_flips <= '0;
+    end else begin
+      strip_read_flips <= strip_access_valid ? fold : '0;
+    end
+  end
+
+  // the strip owns both banks of its buffer in its grant cycle
+  strip_banks_owned : assert property (@(posedge clk) disable iff (!rst_n)
+    strip_read_grant |-> !(writing && write_back_bank[3:1] == strip_read_buffer)
+                         && !(select && select_bank[3:1] == strip_read_buffer));
+
+  // the access stage holds no flip of the buffer read a cycle before
+  strip_access_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    strip_access_valid |-> !(access_valid && access_bank[3:1] == strip_access_buffer));
+
+  // folded flips arrive with strip read data only
+  fold_with_read : assert property (@(posedge clk) disable iff (!rst_n)
+    (strip_read_flips != '0) |-> (strip_data_select != '0));
+
+  // a flip of a word in its strip grant cycle is one the strip has not read
+  fold_not_read : assert property (@(posedge clk) disable iff (!rst_n)
+    (strip_read_grant && keep && accept_bank[3:1] == strip_read_buffer
+     && flip_row == strip_read_address[accept_bank[0]]) |-> !flip_strip_read);
+
   // Has the strip reader already read the flipped word. The strip buffer is B[i-1], or B[i-2] while
-  // that strip runs late. Older blocks are read, newer ones not yet. A strip read of the word in
-  // the accept cycle waits for the flip, so the registered position is enough.
+  // that strip runs late. Older blocks are read, newer ones not yet. A flip accepted in the grant
+  // cycle of its word is folded into that read, so the registered position is enough.
   logic [2:0] previous_buffer;
   logic       position_read;
 
@@ -482,14 +570,14 @@ module fec_bank_arbiter
     strip_busy |-> (strip_read_buffer != cur_buffer && strip_read_buffer != release_buffer));
 
   // Flips of each buffer not yet written back. The register holds the flips of the cycle before
-  // and the one accepted in it; the window side still counts a flip in its accept cycle.
+  // and the one kept in it; the window side still counts a flip in its accept cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flip_pending <= '0;
     end else begin
       for (int buffer = 0; buffer < BUFFERS; buffer++) begin
         logic pending;
-        pending = accept && flip_buffer == 3'(buffer);
+        pending = keep && flip_buffer == 3'(buffer);
         for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
           pending |= queue_valid[entry] && queue_bank[entry][3:1] == 3'(buffer);
         end
@@ -514,5 +602,26 @@ module fec_bank_arbiter
       strip_flips_waiting |= slot_valid[slot] && slot_bank[slot][3:1] == strip_read_buffer;
     end
   end
+
+  // the release buffer takes no flip and no write once its read has begun
+  logic release_flips;
+
+  always_comb begin
+    release_flips = (|(queue_valid & queue_dropped)) || (access_valid && dropped(access_bank))
+                 || (data_valid && dropped(data_bank)) || (keep && flip_buffer == release_buffer);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      release_flips |= slot_valid[slot] && dropped(slot_bank[slot]);
+    end
+    for (int bank = 0; bank < DATA_MACROS; bank++) begin
+      release_flips |= release_closed && bank_write[bank] && 3'(bank / 2) == release_buffer;
+    end
+  end
+
+  release_buffer_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    release_closed && $past(release_closed) |-> !release_flips);
+
+  // a flip of an older block is never kept
+  stale_flip_dropped : assert property (@(posedge clk) disable iff (!rst_n)
+    accept && (cur_seq - flip_block_seq) > 4'd6 |-> !keep);
 
 endmodule

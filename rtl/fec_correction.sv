@@ -32,6 +32,7 @@ module fec_correction
   output logic                                    flip_valid,
   input  logic                                    flip_ready,
   output logic [2:0]                              flip_buffer,
+  output logic [SEQ_W-1:0]                        flip_block_seq,
   output logic [ROW_W-1:0]                        flip_row,
   output logic                                    flip_word,
   output logic [DATA_W-1:0]                       flip_mask,
@@ -505,6 +506,7 @@ module fec_correction
       flip_items <= items;
       flip_column_part <= column_part;
       flip_buffer <= column_part ? previous_buffer(engine_buffer) : engine_buffer;
+      flip_block_seq <= column_part ? engine_seq - 1'b1 : engine_seq;
       flip_result_buffer <= engine_buffer;
       flip_slot <= engine_slot;
       flip_cross_row <= engine_cross_row;

@@ -46,6 +46,7 @@ module fec_data_side
   input  logic         flip_valid,
   output logic         flip_ready,
   input  logic [2:0]   flip_buffer,
+  input  logic [3:0]   flip_block_seq,
   input  logic [7:0]   flip_row,
   input  logic         flip_word,
   input  logic [127:0] flip_mask,
@@ -70,6 +71,7 @@ module fec_data_side
   logic         previous_written;
   logic         strip_done;
   logic         release_done;
+  logic         release_closed;
   logic [1:0]   write_valid;
   logic [2:0]   write_buffer;
   logic [1:0][7:0]   write_address;
@@ -79,8 +81,8 @@ module fec_data_side
   logic [1:0][7:0]   strip_read_address;
   logic         strip_read_grant;
   logic [1:0][127:0] strip_read_data;
+  logic [1:0][127:0] strip_read_flips;
   logic         strip_flips_waiting;
-  logic         strip_read_wait;
   logic         strip_busy;
   logic         strip_index;
   logic [8:0]   strip_row;
@@ -140,8 +142,8 @@ module fec_data_side
     .read_address     (strip_read_address),
     .read_grant       (strip_read_grant),
     .read_data        (strip_read_data),
+    .read_flips       (strip_read_flips),
     .flips_waiting    (strip_flips_waiting),
-    .read_wait        (strip_read_wait),
     .strip_busy       (strip_busy),
     .strip_index      (strip_index),
     .strip_row        (strip_row),
@@ -162,6 +164,7 @@ module fec_data_side
     .window_flips_pending (window_flips_pending),
     .flip_pending         (flip_pending),
     .release_done         (release_done),
+    .closed               (release_closed),
     .read_valid           (release_read_valid),
     .reading              (release_reading),
     .read_buffer          (release_read_buffer),
@@ -178,7 +181,9 @@ module fec_data_side
   fec_bank_arbiter u_bank_arbiter (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .cur_seq              (cur_seq),
     .cur_buffer           (cur_buffer),
+    .release_closed       (release_closed),
     .write_valid          (write_valid),
     .write_buffer         (write_buffer),
     .write_address        (write_address),
@@ -188,8 +193,8 @@ module fec_data_side
     .strip_read_address   (strip_read_address),
     .strip_read_grant     (strip_read_grant),
     .strip_read_data      (strip_read_data),
+    .strip_read_flips     (strip_read_flips),
     .strip_flips_waiting  (strip_flips_waiting),
-    .strip_read_wait      (strip_read_wait),
     .strip_busy           (strip_busy),
     .strip_index          (strip_index),
     .strip_row            (strip_row),
@@ -202,6 +207,7 @@ module fec_data_side
     .flip_valid           (flip_valid),
     .flip_ready           (flip_ready),
     .flip_buffer          (flip_buffer),
+    .flip_block_seq       (flip_block_seq),
     .flip_row             (flip_row),
     .flip_word            (flip_word),
     .flip_mask            (flip_mask),

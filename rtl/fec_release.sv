@@ -14,6 +14,7 @@ module fec_release
   input  logic [6:0]   window_flips_pending,
   input  logic [6:0]   flip_pending,
   output logic         release_done,
+  output logic         closed,
 
   // two-word row reads
   output logic         read_valid,
@@ -60,6 +61,7 @@ module fec_release
   logic       queue_pop;
   logic       last_out;
   logic [8:0] out_count;
+  logic [8:0] gate_wait;
 
   assign width = block_width(mode);
   assign payload_bits = 8'(width - 9'd30);
@@ -77,6 +79,33 @@ module fec_release
 
   // Buffer code 7 names no buffer and counts as pending.
   assign gate_pending = {1'b1, window_flips_pending | flip_pending};
+
+  // The block takes no flip from its first read on. The state still shows the last period in the
+  // cycle of period_start.
+  assign closed = (state == READ || state == FINISH || state == DONE) && !period_start;
+
+  // Latest start of the read, counted from period_start. The read and packing pipeline adds seven
+  // cycles to the payload words (rows at m128) and the period ends three cycles after the last
+  // one, so these leave four cycles to spare with a ready client. Flips of the block that are not
+  // written by then are dropped.
+  function automatic logic [8:0] gate_limit(input logic [1:0] select);
+    case (select)
+      MODE_M192: gate_limit = 9'd126;
+      MODE_M128: gate_limit = 9'd113;
+      default: gate_limit = 9'd45;
+    endcase
+  endfunction
+
+  // count the gate down from the period start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_wait <= '0;
+    end else if (period_start) begin
+      gate_wait <= gate_limit(mode);
+    end else if (gate_wait != 9'd0) begin
+      gate_wait <= gate_wait - 9'd1;
+    end
+  end
 
   // payload words that the next row completes, kept one row ahead
   always_ff @(posedge clk) begin
@@ -100,7 +129,7 @@ module fec_release
     end else begin
       case (state)
         GATE: begin
-          if (!gate_pending[read_buffer]) begin
+          if (!gate_pending[read_buffer] || gate_wait == 9'd0) begin
             state <= READ;
           end
         end

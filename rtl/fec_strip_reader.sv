@@ -23,8 +23,8 @@ module fec_strip_reader
   output logic [1:0][7:0]   read_address,
   input  logic         read_grant,
   input  logic [1:0][127:0] read_data,
+  input  logic [1:0][127:0] read_flips,
   input  logic         flips_waiting,
-  input  logic         read_wait,
 
   // read position for the correction unit
   output logic         strip_busy,
@@ -82,12 +82,12 @@ module fec_strip_reader
   assign shift = (state == FLUSH) || (state == DEPOSIT && (!deposit_valid_q || col_dep_ready));
 
   // Leave a cycle of the buffer's banks to correction while a flip for them waits, at most one in
-  // four, so that neither the strip read nor correction can starve the other. The yield is
-  // registered, a cycle after the flip is seen. A read that waits for a flip of its word leaves
-  // the banks free as well, which counts as a yield.
+  // four, so that neither the strip read nor correction can starve the other. Without it the
+  // flips of the strip buffer would hold the write-back slots for a whole strip. The yield is
+  // registered, a cycle after the flip is seen.
   logic [1:0] streak_next;
 
-  assign streak_next = (yield || read_wait) ? 2'd0 : (streak == 2'd3) ? 2'd3 : streak + 2'd1;
+  assign streak_next = yield ? 2'd0 : (streak == 2'd3) ? 2'd3 : streak + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,7 +99,7 @@ module fec_strip_reader
     end
   end
 
-  assign read_valid = (state == READ) && !yield && !read_wait;
+  assign read_valid = (state == READ) && !yield;
   assign read_address[0] = strip_index ? {pair[6:0], 1'b1} : {pair[6:0], 1'b0};
   assign read_address[1] = strip_index ? {pair[6:0], 1'b0} : {pair[6:0], 1'b1};
   assign strip_row = {pair, 1'b0};
@@ -190,9 +190,14 @@ module fec_strip_reader
     end
   end
 
-  // capture the two rows
+  // Capture the two rows and the flips that their words still wait for. The flips join the rows
+  // in the Horner step, off the macro read path.
   logic [127:0] row_even;
   logic [127:0] row_odd;
+  logic [127:0] flips_even;
+  logic [127:0] flips_odd;
+  logic [127:0] bits_even;
+  logic [127:0] bits_odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,8 +217,13 @@ module fec_strip_reader
     if (fetch_valid) begin
       row_even <= fetch_strip ? read_data[1] : read_data[0];
       row_odd <= fetch_strip ? read_data[0] : read_data[1];
+      flips_even <= fetch_strip ? read_flips[1] : read_flips[0];
+      flips_odd <= fetch_strip ? read_flips[0] : read_flips[1];
     end
   end
+
+  assign bits_even = row_even ^ flips_even;
+  assign bits_odd = row_odd ^ flips_odd;
 
   // accumulator clock runs only on updates and shifts
   logic gated_clk;
@@ -232,12 +242,12 @@ module fec_strip_reader
   always_comb begin
     for (int column = 0; column < 128; column++) begin
       updated[column] = apply_syndrome_matrix(STEP, accumulator[column]);
-      updated[column][1] = updated[column][1] ^ row_even[column];
-      updated[column][13] = updated[column][13] ^ row_even[column];
-      updated[column][25] = updated[column][25] ^ row_even[column];
-      updated[column][0] = updated[column][0] ^ row_odd[column];
-      updated[column][10] = updated[column][10] ^ row_odd[column];
-      updated[column][20] = updated[column][20] ^ row_odd[column];
+      updated[column][1] = updated[column][1] ^ bits_even[column];
+      updated[column][13] = updated[column][13] ^ bits_even[column];
+      updated[column][25] = updated[column][25] ^ bits_even[column];
+      updated[column][0] = updated[column][0] ^ bits_odd[column];
+      updated[column][10] = updated[column][10] ^ bits_odd[column];
+      updated[column][20] = updated[column][20] ^ bits_odd[column];
     end
   end
 

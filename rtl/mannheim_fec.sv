@@ -85,6 +85,7 @@ module mannheim_fec
   logic                                            flip_valid;
   logic                                            flip_ready;
   logic [2:0]                                      flip_buffer;
+  logic [SEQ_W-1:0]                                flip_block_seq;
   logic [ROW_W-1:0]                                flip_row;
   logic                                            flip_word;
   logic [DATA_W-1:0]                               flip_mask;
@@ -220,6 +221,7 @@ module mannheim_fec
     .flip_valid           (flip_valid),
     .flip_ready           (flip_ready),
     .flip_buffer          (flip_buffer),
+    .flip_block_seq       (flip_block_seq),
     .flip_row             (flip_row),
     .flip_word            (flip_word),
     .flip_mask            (flip_mask),
@@ -379,6 +381,7 @@ module mannheim_fec
     .flip_valid           (flip_valid),
     .flip_ready           (flip_ready),
     .flip_buffer          (flip_buffer),
+    .flip_block_seq       (flip_block_seq),
     .flip_row             (flip_row),
     .flip_word            (flip_word),
     .flip_mask            (flip_mask),

@@ -46,6 +46,7 @@ module fec_data_side_tb;
   logic         flip_valid;
   logic         flip_ready;
   logic [2:0]   flip_buffer;
+  logic [3:0]   flip_block_seq;
   logic [7:0]   flip_row;
   logic         flip_word;
   logic [127:0] flip_mask;
@@ -95,6 +96,7 @@ module fec_data_side_tb;
     .flip_valid           (flip_valid),
     .flip_ready           (flip_ready),
     .flip_buffer          (flip_buffer),
+    .flip_block_seq       (flip_block_seq),
     .flip_row             (flip_row),
     .flip_word            (flip_word),
     .flip_mask            (flip_mask),
@@ -152,8 +154,10 @@ module fec_data_side_tb;
     return {power[(5 * degree) % 1023], power[(3 * degree) % 1023], power[degree % 1023]};
   endfunction
 
-  // blocks by generation: sent clean, sent with errors, as the strip reader sees them, as stored
+  // blocks by generation: sent clean, sent with errors, as the strip reader sees them, as stored,
+  // and as released, with the errors whose flips were dropped
   logic [255:0] clean [MAX_BLOCKS][256];
+  logic [255:0] released [MAX_BLOCKS][256];
   logic [255:0] sent [MAX_BLOCKS][256];
   logic [255:0] strip_view [MAX_BLOCKS][256];
   int m;
@@ -187,6 +191,7 @@ module fec_data_side_tb;
         bits[m - 1 - degree] = remainder[degree];
       end
       clean[generation][row] = bits;
+      released[generation][row] = bits;
       sent[generation][row] = bits;
       strip_view[generation][row] = bits;
     end
@@ -251,12 +256,13 @@ module fec_data_side_tb;
     for (int position = 0; position < 128; position++) begin
       int stream_bit;
       stream_bit = 128 * index + position;
-      word[position] = clean[generation][stream_bit / payload_bits][stream_bit % payload_bits];
+      word[position] = released[generation][stream_bit / payload_bits][stream_bit % payload_bits];
     end
     return word;
   endfunction
 
   // scenario settings
+  int  extra_load = 0;
   int  input_pattern;
   int  output_pattern;
   int  stall_start;
@@ -298,6 +304,9 @@ module fec_data_side_tb;
   int  flips_issued;
   int  flips_read_before;
   int  flips_read_after;
+  int  flips_dropped;
+  int  release_start_min;
+  int  release_start_max;
   bit  reset_clear_pending;
   int  bad_early_ready;
 
@@ -313,6 +322,8 @@ module fec_data_side_tb;
   int  bad_strip_read;
   int  bad_reset_ports;
   int  bad_encoder;
+  int  bad_flip_write;
+  int  bad_late_kept;
 
   // flips waiting to be issued
   typedef struct {
@@ -324,11 +335,35 @@ module fec_data_side_tb;
     int          target_period;
     int          offset;
     bit          after_row;
+    bit          late;
   } flip_t;
 
   flip_t flips [$];
   bit    flip_presented;
   flip_t flip_current;
+
+  // kept flips by bank and address, in the order they are written
+  flip_t kept [int][$];
+
+  function automatic int flip_word_key(input flip_t flip);
+    return 256 * (2 * (flip.block % 7) + (flip.row + flip.word) % 2) + flip.row;
+  endfunction
+
+  // a dropped flip leaves its error in the released block
+  task automatic leave_error(input flip_t flip);
+    for (int position = 0; position < 128; position++) begin
+      if (flip.mask[position]) begin
+        released[flip.generation][flip.row][128 * flip.word + position] ^= 1'b1;
+      end
+    end
+  endtask
+
+  task automatic drop_flip(input flip_t flip);
+    if (!flip.late) begin
+      leave_error(flip);
+    end
+    flips_dropped++;
+  endtask
 
   function automatic bit position_used(input int generation, input int row, input int column);
     return sent[generation][row][column] != clean[generation][row][column];
@@ -355,6 +390,7 @@ module fec_data_side_tb;
     flip.target_period = target_period;
     flip.offset = offset;
     flip.after_row = 1'b0;
+    flip.late = 1'b0;
     flips.push_back(flip);
   endtask
 
@@ -388,6 +424,7 @@ module fec_data_side_tb;
       flip.word = column / 128;
       flip.mask = 128'd1 << (column % 128);
       flip.after_row = 1'b0;
+      flip.late = 1'b0;
       flip.offset = 0;
       sent[generation][row][column] ^= 1'b1;
       strip_view[generation][row][column] ^= 1'b1;
@@ -440,6 +477,67 @@ module fec_data_side_tb;
     end
   endtask
 
+  // one error at a given place, corrected in the given period
+  task automatic place_flip(input int block, input int row, input int column, input int target_period, input int offset,
+                            input bit late);
+    flip_t flip;
+    int generation;
+    generation = base_generation + block;
+    if (position_used(generation, row, column)) begin
+      return;
+    end
+    sent[generation][row][column] ^= 1'b1;
+    strip_view[generation][row][column] ^= 1'b1;
+    flip.generation = generation;
+    flip.block = block;
+    flip.row = row;
+    flip.word = column / 128;
+    flip.mask = 128'd1 << (column % 128);
+    flip.target_period = target_period;
+    flip.offset = offset;
+    flip.after_row = 1'b0;
+    flip.late = late;
+    if (late) begin
+      leave_error(flip);
+    end
+    flips.push_back(flip);
+  endtask
+
+  // Flips of the block under the strip reader in the period of its strip, half of them aimed just
+  // ahead of the read, which covers about one and a half rows a cycle from cycle 20 on.
+  task automatic plan_strip_flips(input int block);
+    int strips;
+    strips = (m == 128) ? 1 : 2;
+    for (int index = 0; index < 96; index++) begin
+      int offset;
+      int place;
+      int word;
+      int row;
+      int column;
+      offset = $urandom_range(period_length - 100);
+      if (index % 2 == 0 && offset > 20) begin
+        place = (3 * (offset - 20) / 2 + $urandom_range(24)) % (strips * m);
+      end else begin
+        place = $urandom_range(strips * m - 1);
+      end
+      word = place / m;
+      row = place % m;
+      column = 128 * word + $urandom_range((m - 128 * word > 128) ? 127 : m - 128 * word - 1);
+      place_flip(block, row, column, block + 1, offset, 1'b0);
+    end
+  endtask
+
+  // Flips of the release block that come after its latest start, and flips of a released block
+  // in the period that reuses its buffer. Both are dropped, and their errors are released.
+  task automatic plan_late_flips(input int block);
+    for (int index = 0; index < 3; index++) begin
+      place_flip(block, $urandom_range(m - 1), $urandom_range(m - 1), block + 6, period_length - 100 + $urandom_range(50), 1'b1);
+    end
+    for (int index = 0; index < 2; index++) begin
+      place_flip(block, $urandom_range(m - 1), $urandom_range(m - 1), block + 7, $urandom_range(period_length - 40), 1'b1);
+    end
+  endtask
+
   function automatic bit flip_eligible(input flip_t flip);
     if (flip.target_period > period) begin
       return 1'b0;
@@ -455,6 +553,10 @@ module fec_data_side_tb;
 
   // arbitration rules seen inside the arbiter
   int bad_in_flight_read;
+  int bad_closed_write;
+  int strip_reads_folded;
+  int grant_cycle_flips;
+  bit closed_before;
   int bad_release_first;
   int passes_seen;
   int release_first_seen;
@@ -469,19 +571,63 @@ module fec_data_side_tb;
         end
       end
     end else if (active) begin
-      // follow each read-modify-write from its read to its write at the bank ports
+      // Follow each read-modify-write from its read to its write at the bank ports. A strip read
+      // of such a word takes the flip from the arbiter, and the column syndromes check it.
       for (int bank = 0; bank < DATA_MACROS; bank++) begin
         if (bank_enable[bank] && !bank_write[bank]) begin
           if (rmw_open[bank][bank_address[bank]]) begin
-            bad_in_flight_read++;
+            if (u_dut.u_bank_arbiter.strip_access_select[bank / 2]) begin
+              strip_reads_folded++;
+            end else begin
+              bad_in_flight_read++;
+            end
           end
           if (u_dut.u_bank_arbiter.access_valid && u_dut.u_bank_arbiter.access_bank == 4'(bank)) begin
             rmw_open[bank][bank_address[bank]] = 1'b1;
           end
         end
         if (bank_enable[bank] && bank_write[bank] && u_dut.u_bank_arbiter.correction_write[bank]) begin
+          int key;
+          key = 256 * bank + bank_address[bank];
           rmw_open[bank][bank_address[bank]] = 1'b0;
+          if (closed_before && bank / 2 == (period + 1) % 7) begin
+            bad_closed_write++;
+          end
+          if (kept.exists(key) && kept[key].size() > 0) begin
+            void'(kept[key].pop_front());
+          end else begin
+            bad_flip_write++;
+          end
         end
+      end
+      // read-modify-writes of the release buffer end when its read begins, and its flips still
+      // waiting are dropped
+      if (u_dut.u_release.closed) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int address = 0; address < 256; address++) begin
+            int key;
+            key = 256 * (2 * ((period + 1) % 7) + half) + address;
+            rmw_open[2 * ((period + 1) % 7) + half][address] = 1'b0;
+            if (kept.exists(key)) begin
+              while (kept[key].size() > 0) begin
+                drop_flip(kept[key].pop_front());
+              end
+            end
+          end
+        end
+        if (!closed_before) begin
+          int start;
+          start = cycle - period_begin;
+          release_start_min = (start < release_start_min) ? start : release_start_min;
+          release_start_max = (start > release_start_max) ? start : release_start_max;
+        end
+      end
+      closed_before = u_dut.u_release.closed;
+      // a flip of a strip word accepted in the cycle of its grant
+      if (u_dut.u_bank_arbiter.strip_read_grant && u_dut.u_bank_arbiter.keep
+          && u_dut.u_bank_arbiter.accept_bank[3:1] == u_dut.u_bank_arbiter.strip_read_buffer
+          && flip_row == u_dut.u_bank_arbiter.strip_read_address[u_dut.u_bank_arbiter.accept_bank[0]]) begin
+        grant_cycle_flips++;
       end
       // the picked flip against the older ones still queued
       if (u_dut.u_bank_arbiter.select) begin
@@ -512,12 +658,12 @@ module fec_data_side_tb;
   int waiting_streak;
   bit waiting_before;
 
-  // a yield answers a flip seen waiting in the cycle before, or the read waits for a flip of its word
+  // a yield answers a flip seen waiting in the cycle before
   always @(posedge clk) begin
     if (active && rst_n && u_dut.u_strip_reader.state == u_dut.u_strip_reader.READ) begin
       if (!u_dut.u_strip_reader.read_valid) begin
         strip_yields++;
-        if (!waiting_before && !u_dut.u_strip_reader.read_wait) begin
+        if (!waiting_before) begin
           bad_needless_yield++;
         end
       end
@@ -647,7 +793,7 @@ module fec_data_side_tb;
       if (in_valid && !in_ready && send_word != 0 && aligned) begin
         ready_low_mid_block++;
       end
-      if (aligned && !in_ready && send_generation < blocks_total) begin
+      if (rst_n && aligned && !in_ready && send_generation < blocks_total) begin
         ready_low_total++;
       end
       case (input_pattern)
@@ -764,10 +910,24 @@ module fec_data_side_tb;
         flip_t flip;
         bit expected_read;
         bit known;
+        bit stale;
         flip = flip_current;
         known = 1'b1;
         expected_read = 1'b0;
-        if (flip.block == period) begin
+        // a flip of a released block, or of the release block once its read began
+        stale = flip.block <= period - 7 || (flip.block == period - 6 && u_dut.u_release.closed);
+        if (stale) begin
+          known = 1'b0;
+          drop_flip(flip);
+        end else begin
+          kept[flip_word_key(flip)].push_back(flip);
+        end
+        if (flip.late && !stale) begin
+          bad_late_kept++;
+        end
+        if (stale) begin
+          // no strip read flag to check
+        end else if (flip.block == period) begin
           expected_read = 1'b0;
         end else if (flip.block <= period - 3 || columns_seen[flip.block] == m / 4) begin
           expected_read = 1'b1;
@@ -783,14 +943,14 @@ module fec_data_side_tb;
           bad_strip_read++;
           $display("  flip block %0d row %0d word %0d in period %0d: strip read %0d", flip.block, flip.row, flip.word, period, flip_strip_read);
         end
-        if (!known) begin
+        if (!known && !stale) begin
           if (flip_strip_read) begin
             flips_read_before++;
           end else begin
             flips_read_after++;
           end
         end
-        if (!flip_strip_read) begin
+        if (!flip_strip_read && !stale) begin
           for (int position = 0; position < 128; position++) begin
             if (flip.mask[position]) begin
               strip_view[flip.generation][flip.row][128 * flip.word + position] ^= 1'b1;
@@ -812,6 +972,7 @@ module fec_data_side_tb;
             flip_presented = 1'b1;
             flip_valid <= 1'b1;
             flip_buffer <= 3'(flip_current.block % 7);
+            flip_block_seq <= 4'(flip_current.block % 16);
             flip_row <= 8'(flip_current.row);
             flip_word <= flip_current.word[0];
             flip_mask <= flip_current.mask;
@@ -861,6 +1022,7 @@ module fec_data_side_tb;
     out_block = 0;
     out_word = 0;
     flips.delete();
+    kept.delete();
     flip_presented = 1'b0;
     for (int block = 0; block < MAX_BLOCKS; block++) begin
       rows_seen[block] = 0;
@@ -885,6 +1047,9 @@ module fec_data_side_tb;
     bad_encoder = 0;
     bad_early_ready = 0;
     bad_in_flight_read = 0;
+    bad_closed_write = 0;
+    strip_reads_folded = 0;
+    grant_cycle_flips = 0;
     bad_release_first = 0;
     bad_needless_yield = 0;
     bad_starved_flip = 0;
@@ -905,7 +1070,21 @@ module fec_data_side_tb;
     flips_issued = 0;
     flips_read_before = 0;
     flips_read_after = 0;
+    flips_dropped = 0;
+    release_start_min = 1 << 30;
+    release_start_max = 0;
+    bad_flip_write = 0;
+    bad_late_kept = 0;
   endtask
+
+  // latest first release read in a period, counted as the bench counts its cycles
+  function automatic int latest_release_start(input logic [1:0] select);
+    case (select)
+      MODE_M192: return 127;
+      MODE_M128: return 114;
+      default: return 46;
+    endcase
+  endfunction
 
   task automatic set_mode(input logic [1:0] new_mode);
     mode = new_mode;
@@ -935,6 +1114,7 @@ module fec_data_side_tb;
   task automatic common_checks(input string name, input int released);
     $display("  periods %0d..%0d cycles, last column deposit at cycle %0d of its pair's period, release done at cycle %0d",
              period_min, period_max, strip_max, release_max);
+    $display("  release read began at cycle %0d to %0d of the period", release_start_min, release_start_max);
     report({name, ": encoder self-check"}, bad_encoder);
     report({name, ": payload out equals payload in"}, bad_payload + ((out_block >= released) ? 0 : 1));
     report({name, ": out_sob on block starts"}, bad_sob);
@@ -945,7 +1125,8 @@ module fec_data_side_tb;
     report({name, ": column syndromes"}, bad_column_syndrome);
     report({name, ": one deposit per row and column pair"}, bad_deposit_count);
     report({name, ": deposits wait for the clear"}, bad_clear_order);
-    report({name, ": no data read of a word with a flip in flight"}, bad_in_flight_read);
+    report({name, ": no release or correction read of a word with a flip in flight"}, bad_in_flight_read);
+    report({name, ": no flip written into the release buffer once its read began"}, bad_closed_write);
     report({name, ": flips for the release buffer go first"}, bad_release_first);
     $display("  %0d strip read cycles left to correction", strip_yields);
     report({name, ": strip reader yields only to waiting flips"}, bad_needless_yield);
@@ -994,6 +1175,12 @@ module fec_data_side_tb;
     if (with_flips) begin
       for (int block = 0; block < blocks - 6; block++) begin
         plan_flips(block);
+        if (extra_load == 1) begin
+          plan_strip_flips(block);
+        end
+        if (extra_load == 2 && block + 7 < blocks) begin
+          plan_late_flips(block);
+        end
       end
     end
     wait_for_output(blocks - 6, 2000 * blocks);
@@ -1001,12 +1188,16 @@ module fec_data_side_tb;
     repeat (20) @(posedge clk);
     common_checks(name, blocks - 6);
     report({name, ": flips applied, strip read flag"}, bad_strip_read + (with_flips && flips_issued == 0 ? 1 : 0));
+    report({name, ": every correction write belongs to a kept flip"}, bad_flip_write);
+    report({name, ": late flips are dropped"}, bad_late_kept);
     $display("  %0d blocks in, %0d blocks out", block_in_count, block_out_count);
     report({name, ": block events"}, (block_in_count == blocks ? 0 : 1) + (block_out_count == blocks - 6 ? 0 : 1));
     if (with_flips) begin
       $display("  %0d flips, %0d during the strip read (%0d already read, %0d not)",
                flips_issued, flips_read_before + flips_read_after, flips_read_before, flips_read_after);
       $display("  %0d flips passed an older blocked one, %0d of them for the release buffer", passes_seen, release_first_seen);
+      $display("  %0d flips dropped, %0d strip reads of a word with a flip not yet written, %0d flips accepted in their word's grant cycle",
+               flips_dropped, strip_reads_folded, grant_cycle_flips);
       release_first_total += release_first_seen;
       report({name, ": a flip whose bank is free passes a blocked one"}, (passes_seen > 0) ? 0 : 1);
     end
@@ -1104,6 +1295,7 @@ module fec_data_side_tb;
     col_dep_ready = 1'b0;
     flip_valid = 1'b0;
     flip_buffer = '0;
+    flip_block_seq = '0;
     flip_row = '0;
     flip_word = 1'b0;
     flip_mask = '0;
@@ -1137,6 +1329,36 @@ module fec_data_side_tb;
     traffic_run("m128 input gaps, random and long client stalls", MODE_M128, 12, 3, 2, 1, 1'b1);
 
     report("release buffer flips taken ahead of older eligible ones", (release_first_total > 0) ? 0 : 1);
+
+    // flips of the strip words just ahead of the read
+    extra_load = 1;
+    traffic_run("m256 flips ahead of the strip reader", MODE_M256, 14, 0, 0, 0, 1'b1);
+    report("m256 flips ahead of the strip: every period exactly 512 cycles", (period_min == 512 && period_max == 512) ? 0 : 1);
+    report("m256 flips ahead of the strip: in_ready never falls", ready_low_total);
+    report("m256 flips ahead of the strip: strip reads fold flips in", (strip_reads_folded > 0) ? 0 : 1);
+    traffic_run("m192 flips ahead of the strip reader", MODE_M192, 14, 1, 0, 0, 1'b1);
+    report("m192 flips ahead of the strip: every period exactly 384 cycles", (period_min == 384 && period_max == 384) ? 0 : 1);
+    report("m192 flips ahead of the strip: strip reads fold flips in", (strip_reads_folded > 0) ? 0 : 1);
+    traffic_run("m128 flips ahead of the strip reader", MODE_M128, 14, 2, 0, 0, 1'b1);
+    report("m128 flips ahead of the strip: every period exactly 256 cycles", (period_min == 256 && period_max == 256) ? 0 : 1);
+    report("m128 flips ahead of the strip: strip reads fold flips in", (strip_reads_folded > 0) ? 0 : 1);
+
+    // flips of the release block pending all period, and flips of released blocks
+    extra_load = 2;
+    traffic_run("m256 release backlog", MODE_M256, 14, 0, 0, 0, 1'b1);
+    report("m256 release backlog: every period exactly 512 cycles", (period_min == 512 && period_max == 512) ? 0 : 1);
+    report("m256 release backlog: in_ready never falls", ready_low_total);
+    report("m256 release backlog: late flips dropped", (flips_dropped > 0) ? 0 : 1);
+    report("m256 release backlog: release begins by its latest cycle", (release_start_max == latest_release_start(MODE_M256)) ? 0 : 1);
+    traffic_run("m192 release backlog", MODE_M192, 14, 1, 0, 0, 1'b1);
+    report("m192 release backlog: every period exactly 384 cycles", (period_min == 384 && period_max == 384) ? 0 : 1);
+    report("m192 release backlog: late flips dropped", (flips_dropped > 0) ? 0 : 1);
+    report("m192 release backlog: release begins by its latest cycle", (release_start_max == latest_release_start(MODE_M192)) ? 0 : 1);
+    traffic_run("m128 release backlog", MODE_M128, 14, 2, 0, 0, 1'b1);
+    report("m128 release backlog: every period exactly 256 cycles", (period_min == 256 && period_max == 256) ? 0 : 1);
+    report("m128 release backlog: late flips dropped", (flips_dropped > 0) ? 0 : 1);
+    report("m128 release backlog: release begins by its latest cycle", (release_start_max == latest_release_start(MODE_M128)) ? 0 : 1);
+    extra_load = 0;
 
     // column deposits taken one cycle in four, so that strips end in the next period
     traffic_run("m256 slow column deposits, flips", MODE_M256, 14, 0, 0, 2, 1'b1);
