@@ -307,6 +307,7 @@ module fec_data_side_tb;
   int  flips_dropped;
   int  release_start_min;
   int  release_start_max;
+  bit  release_started;
   bit  reset_clear_pending;
   int  bad_early_ready;
 
@@ -615,12 +616,6 @@ module fec_data_side_tb;
             end
           end
         end
-        if (!closed_before) begin
-          int start;
-          start = cycle - period_begin;
-          release_start_min = (start < release_start_min) ? start : release_start_min;
-          release_start_max = (start > release_start_max) ? start : release_start_max;
-        end
       end
       closed_before = u_dut.u_release.closed;
       // a flip of a strip word accepted in the cycle of its grant
@@ -772,6 +767,15 @@ module fec_data_side_tb;
       if (clear_done && !period_start) begin
         clear_seen = 1'b1;
       end
+
+      // first cycle of the release read, counted from the period_start cycle as 0
+      if (u_dut.u_release.closed && !release_started) begin
+        int start;
+        start = cycle - period_begin;
+        release_start_min = (start < release_start_min) ? start : release_start_min;
+        release_start_max = (start > release_start_max) ? start : release_start_max;
+      end
+      release_started = u_dut.u_release.closed;
 
       // deinterleaver: take the accepted word, offer the next
       if (in_valid && in_ready) begin
@@ -1080,9 +1084,9 @@ module fec_data_side_tb;
   // latest first release read in a period, counted as the bench counts its cycles
   function automatic int latest_release_start(input logic [1:0] select);
     case (select)
-      MODE_M192: return 127;
-      MODE_M128: return 114;
-      default: return 46;
+      MODE_M192: return 128;
+      MODE_M128: return 115;
+      default: return 47;
     endcase
   endfunction
 
