@@ -153,7 +153,8 @@ module fec_bank_arbiter
   // is dropped in that cycle, and a write-back picked before it lands ahead of the read.
   assign release_read_grant = release_read_valid;
 
-  // flips of the release block in flight once its read has begun
+  // Flips of the release block in flight once its read has begun. A data stage flip still takes
+  // its slot, which is dropped a cycle later, to keep the drop off the slot placement path.
   logic [2:0] release_buffer;
 
   function automatic logic dropped(input logic [3:0] bank);
@@ -326,7 +327,7 @@ module fec_bank_arbiter
           slot_valid[slot] <= 1'b0;
         end
       end
-      placed = dropped(data_bank);
+      placed = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (data_valid && !placed && (!slot_valid[slot] || slot_write[slot])) begin
           slot_valid[slot] <= 1'b1;
@@ -605,20 +606,25 @@ module fec_bank_arbiter
 
   // the release buffer takes no flip and no write once its read has begun
   logic release_flips;
+  logic release_slots;
 
   always_comb begin
     release_flips = (|(queue_valid & queue_dropped)) || (access_valid && dropped(access_bank))
                  || (data_valid && dropped(data_bank)) || (keep && flip_buffer == release_buffer);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      release_flips |= slot_valid[slot] && dropped(slot_bank[slot]);
-    end
     for (int bank = 0; bank < DATA_MACROS; bank++) begin
       release_flips |= release_closed && bank_write[bank] && 3'(bank / 2) == release_buffer;
+    end
+    release_slots = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      release_slots |= slot_valid[slot] && dropped(slot_bank[slot]);
     end
   end
 
   release_buffer_closed : assert property (@(posedge clk) disable iff (!rst_n)
     release_closed && $past(release_closed) |-> !release_flips);
+
+  release_slots_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    release_closed && $past(release_closed) && $past(release_closed, 2) |-> !release_slots);
 
   // a flip of an older block is never kept
   stale_flip_dropped : assert property (@(posedge clk) disable iff (!rst_n)
