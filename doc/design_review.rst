@@ -27,8 +27,8 @@ the plan's review and R14 to R18 from the second review of the plan.
        twice once the strip reader reads the corrected bit.
      - serious
      - A flip updates its crossing codeword only if the strip reader has already read the word, decided
-       from its position at the start of the flip's accept cycle. A strip read waits for flips accepted or
-       queued to its word.
+       from its position at the start of the flip's accept cycle. A strip read of a word returns it with
+       the flips accepted, queued or in flight for it applied, so it never waits.
      - ``+test=review``, ``tb/unit/fec_data_side_tb.sv``
    * - R3
      - A result of the oldest pair returns after the slide, or a flip in its column half updates it, but its
@@ -130,10 +130,13 @@ the plan's review and R14 to R18 from the second review of the plan.
      - serious
      - While a flip for its buffer waits, the strip reader leaves at least one cycle in four of its banks to
        correction, and otherwise it reads every cycle. Flips wait in one queue, from which a flip for a free
-       bank passes a blocked one, and flips for the release buffer go first. A strip read that is not done
-       at the end of its period goes on in the next one.
+       bank passes a blocked one, and flips for the release buffer go first. A strip read never waits for a
+       flip of its word, and the release starts at the latest in a fixed cycle of the period and drops the
+       flips of its block that are not yet written.
      - ``+test=workload`` (input rate at m256), ``+test=stress`` (every period 512 cycles at 4e-3 from B[1]
-       on), ``tb/unit/fec_data_side_tb.sv`` (a waiting flip gets a cycle in four)
+       on, and at 8e-3 with the release backlog), ``+test=review`` (one error in every row and column, and
+       three errors in every codeword), ``tb/unit/fec_data_side_tb.sv`` (a waiting flip gets a cycle in
+       four, flips folded into strip reads, the latest release start)
    * - R17
      - A release read bus of one word cannot finish a block within the period at m256 or m192, because 512
        or 384 reads plus the pipeline latency exceed P.

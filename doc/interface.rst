@@ -187,9 +187,8 @@ cycle that meets all of these conditions:
   cycle.
 
 The core's own work on older blocks must be finished too (the row syndromes of B[i-1] stored and the strip
-read of B[i-2] done). The strip read of B[i-1] may go on into T(i+1). The specification's cycle budgets
-place both well inside the first P cycles of a period, so they never move the end of a period in normal
-operation.
+read of B[i-2] done). The strip read of B[i-1] may go on into T(i+1). Both are bounded well inside the first P cycles of a
+period at any error content, so they never move the end of a period.
 
 ``in_ready`` is low during a core reset and the syndrome clear that follows it (see Resets). It is then high
 while the core discards words before B[0]. From T(0) on, ``in_ready`` is low from the cycle after the last
@@ -204,8 +203,8 @@ memory is busy with the new pair's clear, the column syndromes of the previous b
 ``in_ready`` falls while that queue is nearly full. No word is lost, and the period still ends as stated above.
 
 A period therefore lasts at least P cycles, which sets the highest input rate. At m256, with ``in_valid`` and
-``out_ready`` high in every cycle, every period lasts exactly 512 cycles and ``in_ready`` never falls after it
-first rises. In the other modes the same holds when the deinterleaver sends at the line rate, with the words
+``out_ready`` high in every cycle, every period lasts exactly 512 cycles at any error content, and
+``in_ready`` never falls after it first rises. In the other modes the same holds when the deinterleaver sends at the line rate, with the words
 of each block spread evenly over its period (word k in cycle 1 + floor(k (P-1) / (W-1)) of the period, so that
 the last word comes in its P-th cycle). A late deinterleaver or a stalled client stretches the period, and no
 word is lost.
@@ -442,22 +441,26 @@ the core.
        buffer's banks to correction, and otherwise it reads every cycle. The strip reader's position at the
        start of the flip's accept cycle decides. If the strip reader has read the word by then, the flip
        also updates the crossing codeword's syndrome. If not, a strip read of that word, in the accept cycle
-       or later, waits until the flip is written and leaves both banks of the buffer to correction
-       meanwhile, so it reads the corrected bit, and the flip updates only its own codeword. Either order
-       gives consistent syndromes.
+       or later, returns the word with the flip applied, whether or not the flip has been written, and the
+       flip updates only its own codeword. Either order gives consistent syndromes, and the strip read never
+       waits.
    * - data bank
      - correction and ingest on a word of B[i]
      - The ingest writes each word within three cycles of taking it, well before the row's syndrome is
        deposited, so no flip can reach a word that is still to be written.
    * - data bank
      - two flips in one word, or a read of a word with a write in flight
-     - Flips of one result that fall in one word are merged into one masked read-modify-write. Every data
-       read (correction, strip reader, release) of a word with a correction write in flight waits for that
-       write, so it returns the flipped word.
+     - Flips of one result that fall in one word are merged into one masked read-modify-write. A correction
+       read of a word with a correction write in flight waits for that write. A strip read returns the word
+       with every flip of it that is not yet written applied, as the row above says, and a release read
+       never meets a flip (next row).
    * - data bank
      - release and correction on B[i-6]
-     - The release of B[i-6] starts only when no flip for its buffer is queued, in a decoder or in flight,
-       so no flip meets the release. Flips for that buffer go before all others.
+     - Flips for that buffer go before all others. The release of B[i-6] starts when no flip for its buffer
+       is queued, in a decoder or in flight, and at the latest in a fixed cycle of the period that lets it
+       end within P cycles with a ready client. A flip of B[i-6] that is not written when the release
+       starts is dropped, so above the design error rate the block can leave with errors that the flip
+       would have corrected, and the period does not stretch.
    * - syndrome word
      - row deposit, column deposit and updates to one word, one to three cycles apart
      - Every contribution is XORed into its slot, and the order of deposits and updates is free. Each

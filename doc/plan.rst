@@ -258,13 +258,14 @@ Rules that close the known hazards
    matched only S1 and S3 would flip bits that do not clear the syndrome, and the stored syndrome would stop
    tracking the data.
 3. A flip updates its crossing codeword only if the strip reader has already read that word of that block.
-   The data side decides this from the strip reader's position at the start of the flip's accept cycle. A
-   strip read of the word in the accept cycle, or of a word with a flip queued or in flight, waits for the
-   flip's write, so the position cannot pass the word between the decision and the write. A strip read that
-   waits for a flip of its word leaves both banks of its buffer to correction until the flip is written.
-   The strip buffer is B[i-1], or B[i-2] while that strip runs late. A flip in a block newer than the strip
-   buffer never updates a crossing codeword, because the strip reader reads the corrected bit later. A flip
-   in an older block always does while the crossing pair is in the window.
+   The data side decides this from the strip reader's position at the start of the flip's accept cycle, and
+   a strip read never waits for a flip. In the cycle after a strip grant the bank arbiter XORs into the read
+   the masks of the flips of its two words that are queued, in the data stage or in a write-back slot. These
+   are exactly the flips decided as not yet read: a flip accepted in the grant cycle is queued by then, a
+   later one sees the advanced position, and no flip of the two words is picked or written back while the
+   strip holds both banks. The strip buffer is B[i-1], or B[i-2] while that strip runs late. A flip in a
+   block newer than the strip buffer never updates a crossing codeword, because the strip reader reads the
+   corrected bit later. A flip in an older block always does while the crossing pair is in the window.
 4. Every result, queue entry and update carries its pair's sequence number. An update whose pair has left
    the window when it is written is dropped, and its data flip still goes ahead.
 5. A pair's slots are cleared at the start of the period in which it opens, before the strip reader starts
@@ -274,13 +275,19 @@ Rules that close the known hazards
    pair wait until its clear is done. Deposits of the previous pair do not wait. Entries of the departed pair
    are discarded from the FIFO at the slide.
 6. While a flip for its buffer waits, the strip reader leaves at least one cycle in four of that buffer's
-   banks to correction, and otherwise it reads every cycle. Flips wait in one queue, from which the oldest
+   banks to correction, and otherwise it reads every cycle. Without these cycles the flips of the strip
+   buffer would hold the write-back slots, and with them all correction, for a whole strip. Flips wait in one queue, from which the oldest
    flip whose bank is free is taken, so a flip for a free bank passes one for a busy bank. Flips for the
    release buffer go first.
-7. The release of B[i-6] starts only when no flip for its buffer is queued, in a decoder or in flight. It
-   reads both words of a row in one cycle.
-8. Flips of one result that fall in one data word are merged into one masked read-modify-write. Every data
-   read is compared with the correction writes in flight to the same bank and address and waits on a match.
+7. The release of B[i-6] starts when no flip for its buffer is queued, in a decoder or in flight, and at
+   the latest in the cycle that the Release table gives. From its first read the block takes no flip. In
+   that cycle the bank arbiter drops the queued and in-flight flips of its buffer, and from then on it
+   drops on acceptance every flip of B[i-6] and of older blocks, which it tells apart by the block's
+   sequence number. Their syndrome updates are already dropped (rule 4). The release reads both words of a
+   row in one cycle and never waits for a flip.
+8. Flips of one result that fall in one data word are merged into one masked read-modify-write. A correction
+   read of a word waits while a read-modify-write of that word is in flight, so at most one is in flight
+   for each word. Strip reads fold such flips in (rule 3), and release reads meet none (rule 7).
 9. The correction queue signals full before it can overflow, and the scheduler then holds dispatch. The
    correction unit always gets bank cycles, so the hold ends.
 10. The sweep visits the open pairs in the order oldest +0, +2, +4, +1, +3, leaving out offsets beyond
@@ -397,15 +404,17 @@ deposit cycles for a 128-column strip. At m192 the second strip holds only 64 co
 A strip that is not finished at the end of its period goes on in the next one, where its pair is the
 previous one, and it deposits into the previous pair (``col_dep_previous``). A period ends only once the
 strip of B[i-2] is done, so a strip falls behind by at most one period, and a period is stretched only when
-strips take longer than P on average. In the stress run at 4e-3 the largest lag past a period end was 68
-cycles, and the lag returned to zero.
+strips take longer than P on average.
 
 The strip reader reads in every cycle unless a flip for its buffer waits (rule 6). It then leaves at least
 one cycle in four to correction, so under a steady stream of such flips its reads take up to a third longer.
-A read that waits for a flip of its own word leaves both banks to correction until the flip is written
-(rule 3). The done-by cycles below are those of the last column deposit at the line rate with flips,
-counted from the first cycle of the pair's period. They come from one seed of the data-side unit
-testbench.
+It never waits for a flip of the word that it reads (rule 3). A strip therefore takes at most the clear, m/2
+reads with one yield for every three reads, three drain cycles and the deposit cycles: 427 cycles at m256,
+325 at m192 and 136 at m128 when every deposit is taken at once, so it never moves the end of a period.
+
+The done-by cycles below are those of the last column deposit at the line rate with flips, counted from the
+first cycle of the pair's period. They come from the data-side unit testbench with seed 1, the figures in
+parentheses from its run with 96 flips a block aimed just ahead of the strip reader.
 
 .. list-table::
    :header-rows: 1
@@ -420,25 +429,28 @@ testbench.
      - 2
      - 2 x 128
      - 2 x 32
-     - 350
-     - 162
+     - 350 (422)
+     - 162 (90)
    * - m192
      - 2
      - 2 x 96
      - 32 + 16
-     - 269
-     - 115
+     - 268 (321)
+     - 116 (63)
    * - m128
      - 1
      - 64
      - 32
-     - 121
-     - 135
+     - 119 (131)
+     - 137 (125)
 
 Release
 ~~~~~~~
 
 The release reads one row a cycle over the two-word read bus and sends at most one payload word a cycle.
+Its read and packing pipeline adds 7 cycles from the first read to the last payload word, and the next
+period starts 3 cycles after that word at the earliest. Cycles count from the core's period start as
+cycle 0.
 
 .. list-table::
    :header-rows: 1
@@ -447,26 +459,39 @@ The release reads one row a cycle over the two-word read bus and sends at most o
      - row reads
      - payload words
      - cycles needed
+     - latest first read
+     - last word by
      - margin to P
    * - m256
      - 256
      - 452
-     - 452
-     - 60
+     - 459
+     - 47
+     - 505
+     - 7
    * - m192
      - 192
      - 243
-     - 243
-     - 141
+     - 250
+     - 128
+     - 377
+     - 7
    * - m128
      - 128
      - 98
-     - 128
-     - 128
+     - 135
+     - 115
+     - 249
+     - 7
 
-The margin pays for the flips of the departed pair that must drain before the release starts (a decoder
-latency of 10 cycles plus the correction queue) and for the read and packing pipeline. A one-word read bus
-would need 512 reads at m256 and 384 at m192, no less than P, so it could never finish within the period.
+The release starts in cycle 2 of the period when no flip for its buffer is pending, and at the latest in
+the cycle of the table, four cycles ahead of the last start that still ends within the period (51, 132 and
+119). A flip of the block that is not written by then is dropped (rule 7), so above the design error rate
+the block can keep errors, but the period does not stretch. The figures come from the data-side unit
+testbench, whose release backlog run starts every release at the latest cycle with a ready client. A
+one-word read bus would need 512 reads at m256 and 384 at m192, no less than P, so it could never finish
+within the period.
+
 
 Syndrome lanes
 ~~~~~~~~~~~~~~
