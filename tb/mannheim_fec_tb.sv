@@ -610,6 +610,33 @@ module mannheim_fec_tb;
     end
   endfunction
 
+  // Add three errors to every row and every column of the odd blocks among first..last, the three errors of a
+  // row in one data word
+  // Every codeword of the pairs that these blocks touch then holds three errors, all of them in the odd block,
+  // and every flip of a row decode carries three crossing updates. Row r of half h takes the columns
+  // 128 h + (order[r] + 43 k) mod 128 for k = 0 to 2, which gives every column of the half three rows.
+  function automatic void inject_word_burst_errors(input int first, input int last);
+    int order[256];
+    int row;
+    for (int b = first; b <= last; b++) begin
+      if (b % 2 == 0) begin
+        continue;
+      end
+      for (int half = 0; half < 2; half++) begin
+        for (int r = 0; r < 128; r++) begin
+          order[r] = r;
+        end
+        shuffle(order, 128);
+        for (int r = 0; r < 128; r++) begin
+          row = 128 * half + r;
+          for (int k = 0; k < 3; k++) begin
+            flip_error(b, row, 128 * half + (order[r] + 43 * k) % 128);
+          end
+        end
+      end
+    end
+  endfunction
+
   // Leave the payload of blocks first..last unchecked
   function automatic void ignore_payload_blocks(input int first, input int last);
     for (int b = first; b <= last; b++) begin
@@ -823,6 +850,7 @@ module mannheim_fec_tb;
     JOB_REVIEW_ERRORS,
     JOB_PERMUTATION_ERRORS,
     JOB_THREE_ERRORS,
+    JOB_WORD_BURST_ERRORS,
     JOB_IGNORE_PAYLOAD
   } job_t;
 
@@ -859,6 +887,7 @@ module mannheim_fec_tb;
         JOB_REVIEW_ERRORS: inject_review_errors(job_argument[0]);
         JOB_PERMUTATION_ERRORS: inject_permutation_errors(job_argument[0], job_argument[1]);
         JOB_THREE_ERRORS: inject_three_error_codewords(job_argument[0], job_argument[1]);
+        JOB_WORD_BURST_ERRORS: inject_word_burst_errors(job_argument[0], job_argument[1]);
         JOB_IGNORE_PAYLOAD: ignore_payload_blocks(job_argument[0], job_argument[1]);
         default: fail("bench: unknown job");
       endcase
@@ -903,6 +932,10 @@ module mannheim_fec_tb;
 
   task automatic add_three_error_codewords(input int first, input int last);
     run_job(JOB_THREE_ERRORS, first, last);
+  endtask
+
+  task automatic add_word_burst_errors(input int first, input int last);
+    run_job(JOB_WORD_BURST_ERRORS, first, last);
   endtask
 
   task automatic ignore_payload(input int first, input int last);
@@ -2470,6 +2503,20 @@ module mannheim_fec_tb;
     end_load();
   endtask
 
+  // Three errors in every row and column of the odd blocks B[1] to B[33], each row's three in one data word
+  // Every codeword of pairs 1 to 34 holds three errors, and the flips come in bursts of three crossing updates
+  // a word on every other block.
+  task automatic test_word_burst_load();
+    int blocks;
+    blocks = 39;
+    start_load("word burst load", blocks, 5, 32'hb0257c0d);
+    add_word_burst_errors(0, 33);
+    run_load(blocks);
+    check_counters(1'b1, released_error_count(blocks), payload_mismatches == 0);
+    check_exact_counters(errors_in_blocks(0, 33));
+    end_load();
+  endtask
+
   // Run selection
   initial begin
     string test;
@@ -2506,6 +2553,7 @@ module mannheim_fec_tb;
         test_review();
         test_strip_load();
         test_three_error_load();
+        test_word_burst_load();
       end
       "stress": begin
         test_stress();
@@ -2516,6 +2564,7 @@ module mannheim_fec_tb;
       "release_load": test_release_load();
       "slot_zero_load": test_slot_zero_load();
       "three_error_load": test_three_error_load();
+      "word_burst_load": test_word_burst_load();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
