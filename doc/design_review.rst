@@ -4,7 +4,9 @@ Mannheim-FEC design review
 The plan was reviewed against the requirements before any design work, and a second review of the plan
 followed. Each finding below comes with the case that fails, how serious
 it is, the fix now in the specification, and the test or run that covers it. Findings R1 to R13 come from
-the plan's review and R14 to R18 from the second review of the plan.
+the plan's review, R14 to R18 from the second review of the plan, and R19 to R22 from the review of the
+changes that fold flips into strip reads, give the release a latest start and split the crossing updates
+by lane parity.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +153,35 @@ the plan's review and R14 to R18 from the second review of the plan.
        at the next ``clk`` edge with ``rst_n`` low. At power-up ``rst_n`` stays low for at least one ``clk``
        edge after the first ``aclk`` edge at which both resets are low.
      - ``+test=axi`` (power-up values), ``tb/unit/fec_registers_tb.sv``
+   * - R19
+     - A row flip whose three bits fall in one data word makes three crossing updates in one cycle, and at
+       least two go to one lane parity. With three errors in every row and column of every other block, a
+       crossing FIFO of four entries fills after a few such words, and an update that found no room would
+       leave a corrected bit in its crossing syndrome.
+     - serious
+     - A flip is issued only when each crossing FIFO has room for its updates of that parity, so the burst
+       backs up into the correction queue and dispatch holds (rule 9). The lane budget counts up to three
+       crossing updates a word.
+     - ``+test=review`` (word burst load: three errors in every row and column of every other block, each
+       row's three in one word)
+   * - R20
+     - The correction need of three errors in every codeword was given as 384 words a period against the
+       window buffers. One block can hold all 3m errors of its pairs, and first-pass flips fall on B[i] and
+       B[i-1], which leave correction 256 bank cycles each a period at m256.
+     - moderate
+     - The plan gives the need as 1.5m bits a period on average and up to 3m, against the two newest
+       buffers, and a spill of one or two periods, well before the release.
+     - ``+test=review`` (three-error and word burst loads, every block exact)
+   * - R21
+     - A flip of B[i-6] accepted in the first read cycle of its release is not yet in the queue when the
+       queued flips are dropped, and it could be written later into the buffer of B[i+1].
+     - minor
+     - The drop on acceptance holds from the first read cycle on, that cycle included.
+     - ``tb/unit/fec_data_side_tb.sv`` (release backlog with flips of released blocks), ``+test=stress``
+       (release load)
+   * - R22
+     - The strip bound assumed that every deposit is taken at once, but the sweep keeps the read ports one
+       cycle in three.
+     - minor
+     - The plan gives both bounds, 427 and 459 cycles at m256, each below P.
+     - ``tb/unit/fec_data_side_tb.sv`` (strip done-by cycles)

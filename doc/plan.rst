@@ -284,7 +284,7 @@ Rules that close the known hazards
    that cycle the bank arbiter drops the queued and in-flight flips of its buffer, and from then on it
    drops on acceptance every flip of B[i-6] and of older blocks, which it tells apart by the block's
    sequence number. Their syndrome updates are already dropped (rule 4). The release reads both words of a
-   row in one cycle and never waits for a flip.
+   row in one cycle and never waits for a flip. The drop on acceptance holds in the first read cycle too.
 8. Flips of one result that fall in one data word are merged into one masked read-modify-write. A correction
    read of a word waits while a read-modify-write of that word is in flight, so at most one is in flight
    for each word. Strip reads fold such flips in (rule 3), and release reads meet none (rule 7).
@@ -294,7 +294,8 @@ Rules that close the known hazards
     the newest open pair. A visit starts only when the results of the visit before last, and of the last
     visit if it swept the same pair or a neighbour, have reached the syndromes. Two codewords that share a
     bit lie in neighbouring pairs, so neither is decoded while the other's flip of that bit is on its way,
-    which would otherwise flip the bit in every pass. The sweep has priority on the syndrome read ports, and
+    which would otherwise flip the bit in every pass. A visit counts as unfinished while any of its updates
+    waits in either crossing FIFO or in a request port, and the two crossing FIFOs drain independently. The sweep has priority on the syndrome read ports, and
     it yields them to a waiting row or column deposit in two cycles of every three.
 11. At every ``aclk`` edge that samples both resets low, MODE is loaded with m256. The active mode takes MODE
     at the next ``clk`` edge that samples ``rst_n`` low, because the core does not sample ``aresetn``, which
@@ -342,8 +343,9 @@ keep every decoder fed.
 
 Each accepted result takes the correction unit one cycle for every data word that it flips, up to three.
 Under a heavy load the correction path, not the decoders, therefore sets the pace, and dispatch is held while
-the result queues are full. With three errors in every codeword an m256 period carries 384 flipped bits, in
-at most 384 data words, from at least 128 results.
+the result queues are full. With three errors in every codeword, pair i holds 3m errors between B[i-1] and
+B[i], so a period carries 1.5m flipped bits on average (384 at m256) and up to 3m when one block of the
+pair holds them all.
 
 Data bank cycles
 ~~~~~~~~~~~~~~~~
@@ -388,9 +390,11 @@ The table counts the accesses of each bank of a buffer in one period, and what i
 At m256 a block is 512 words, half in each bank. At m192 the 192 rows fill 384 slot words, and at m128 the 128
 rows use word 0 alone, which alternates between the banks. The release reads both words of a row in every
 mode, so at m128 it reads both banks for each of the 128 rows. The correction unit issues at most one flipped
-word a cycle, P read-modify-writes or 2P bank accesses a period. With three errors in every codeword it needs
-at most 384 words a period at m256, three quarters of that. The window buffers alone offer 8P, so correction
-uses at most a quarter of what is left to it.
+word a cycle, P read-modify-writes or 2P bank accesses a period. First-pass flips fall mostly on the two newest
+buffers, B[i] and B[i-1], whose banks leave correction 256 cycles each a period at m256. A steady load of
+three errors in every codeword uses about three quarters of that, and a block that holds all 3m errors of its
+pairs spills its flips into the next period or two, well before its release in T(i+6). Later passes fall on
+the window buffers, which offer 8P.
 
 Strip reader
 ~~~~~~~~~~~~
@@ -408,9 +412,11 @@ strips take longer than P on average.
 
 The strip reader reads in every cycle unless a flip for its buffer waits (rule 6). It then leaves at least
 one cycle in four to correction, so under a steady stream of such flips its reads take up to a third longer.
-It never waits for a flip of the word that it reads (rule 3). A strip therefore takes at most the clear, m/2
-reads with one yield for every three reads, three drain cycles and the deposit cycles: 427 cycles at m256,
-325 at m192 and 136 at m128 when every deposit is taken at once, so it never moves the end of a period.
+It never waits for a flip of the word that it reads (rule 3). The strips of a block therefore take at most the
+clear, m/2 reads each with one yield for every three reads, three drain cycles and the deposit cycles: 427
+cycles at m256, 325 at m192 and 136 at m128 when every deposit is taken at once, and 459, 349 and 152 when
+the sweep keeps the read ports one cycle in three (rule 10). Both bounds lie below P, so the strips never
+move the end of a period.
 
 The done-by cycles below are those of the last column deposit at the line rate with flips, counted from the
 first cycle of the pair's period. They come from the data-side unit testbench with seed 1, the figures in
@@ -503,8 +509,11 @@ crossing updates in two FIFOs of four entries, one for each lane parity, so two 
 in one cycle, and an update that waits for its lane holds back only its own parity.
 
 Per period, the lanes carry one read-modify-write for each row deposit (m), each word of column syndromes
-(m/2) and each syndrome update. The design budget of one flipped bit a cycle bounds the updates to P crossing
-updates and P own-codeword updates. The clear writes 128 words. The ten macros offer 10P reads and 10P writes.
+(m/2) and each syndrome update. The table counts P crossing updates and P own-codeword updates, one flipped
+bit a cycle. A flipped word can carry up to three bits and so three crossing updates, but the crossing FIFOs
+drain at most two updates a cycle, one for each lane parity. A flip is issued only when each FIFO has room
+for its updates of that parity, so a burst of three-bit words backs up into the correction queue, and rule 9
+then holds dispatch. The clear writes 128 words. The ten macros offer 10P reads and 10P writes.
 
 .. list-table::
    :header-rows: 1
