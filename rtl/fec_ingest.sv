@@ -57,7 +57,7 @@ module fec_ingest
   assign block_words = words_per_block(mode);
   assign period_cycles = block_period(mode);
 
-  logic       ready_q;
+  logic       ready;
   logic       after_reset;
   logic       traffic_enabled;
   logic [9:0] word_count;
@@ -66,11 +66,11 @@ module fec_ingest
   logic       take;
   logic       last_word;
   logic       minimum_reached;
-  logic       period_end_q;
+  logic       period_end;
   logic       previous_rows_pending;
   logic       queue_room;
 
-  assign in_ready = ready_q;
+  assign in_ready = ready;
 
   // Port register. The link goes straight into registers, and the counters and the framing work
   // from them a cycle later. in_data and in_sob are taken in every cycle, so in_valid and in_ready
@@ -83,7 +83,7 @@ module fec_ingest
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= in_valid & ready_q;
+      port_valid <= in_valid & ready;
     end
   end
 
@@ -138,7 +138,7 @@ module fec_ingest
         word_count_next = 10'd1;
         period_count_next = 10'd1;
       end
-    end else if (period_end_q) begin
+    end else if (period_end) begin
       word_count_next = '0;
       period_count_next = '0;
       block_complete_next = 1'b0;
@@ -172,8 +172,8 @@ module fec_ingest
       word_count <= word_count_next;
       period_count <= period_count_next;
       block_complete <= block_complete_next;
-      period_start <= (!running && take) || (running && period_end_q);
-      if (running && period_end_q) begin
+      period_start <= (!running && take) || (running && period_end);
+      if (running && period_end) begin
         cur_seq <= cur_seq + 4'd1;
         cur_buffer <= (cur_buffer == 3'd6) ? 3'd0 : cur_buffer + 3'd1;
         cur_slot <= (cur_slot == 3'd4) ? 3'd0 : cur_slot + 3'd1;
@@ -186,7 +186,8 @@ module fec_ingest
 
   // Period end and in_ready at the port. The counters run a cycle behind the link, so their next
   // state is what the link has taken up to the cycle before. Both outcomes of a word offered now
-  // are prepared from registers, and in_valid only selects between them.
+  // are registered, and the port register's valid bit selects between them a cycle later, so
+  // that in_valid meets only the port register on its way in.
   logic next_last_word;
   logic next_minimum;
   logic closing;
@@ -207,26 +208,39 @@ module fec_ingest
   assign ready_idle = (running_next && block_complete_next && !end_idle) ? 1'b0 : queue_room;
   assign ready_taken = (running_next && (block_complete_next || next_last_word) && !end_taken) ? 1'b0 : queue_room;
 
+  logic end_idle_q;
+  logic end_taken_q;
+  logic ready_idle_q;
+  logic ready_taken_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      period_end_q <= 1'b0;
+      end_idle_q <= 1'b0;
+      end_taken_q <= 1'b0;
     end else begin
-      period_end_q <= (in_valid & ready_q) ? end_taken : end_idle;
+      end_idle_q <= end_idle;
+      end_taken_q <= end_taken;
     end
   end
 
-  // registered in_ready: low after the last word until the next period
+  assign period_end = port_valid ? end_taken_q : end_idle_q;
+
+  // in_ready from registers: low after the last word until the next period
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
+      ready_idle_q <= 1'b0;
+      ready_taken_q <= 1'b0;
     end else if (!traffic_enabled) begin
-      ready_q <= clear_done && !after_reset;
+      ready_idle_q <= clear_done && !after_reset;
+      ready_taken_q <= clear_done && !after_reset;
     end else begin
-      ready_q <= (in_valid & ready_q) ? ready_taken : ready_idle;
+      ready_idle_q <= ready_idle;
+      ready_taken_q <= ready_taken;
     end
   end
 
-  // alignment and block events, in the cycle after the link transfer as before the port register
+  assign ready = port_valid ? ready_taken_q : ready_idle_q;
+
   assign align_error = take && running && ((word_count == 10'd0) != port_sob);
   assign block_in = take && running && last_word;
 
@@ -238,7 +252,7 @@ module fec_ingest
     if (!rst_n) begin
       position_phase <= '0;
       position_row <= '0;
-    end else if (running && period_end_q) begin
+    end else if (running && period_end) begin
       position_phase <= '0;
       position_row <= '0;
     end else if (take) begin
