@@ -40,6 +40,45 @@ proc matching_ports {patterns} {
   return $names
 }
 
+# Registers within a few cells of the ports that match the patterns, downstream of
+# inputs and upstream of outputs
+proc port_registers {patterns levels} {
+  set found {}
+  foreach name [matching_ports $patterns] {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set downstream [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    for {set level 0} {$level <= $levels} {incr level} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] == $downstream} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[is_register $inst]} {
+            dict set found [$inst getName] $inst
+            continue
+          }
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] == $downstream} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict values $found]
+}
+
 proc port_side {name} {
   foreach {side patterns} $::pin_sides {
     foreach pattern $patterns {

@@ -36,6 +36,24 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port buffers kept from repair: $port_buffers"
 
+# keep the link registers at their pins
+# The deinterleaver link leaves its registers 35% of the period on either side,
+# and the placer would otherwise pull them towards their loads inside the core.
+set block [ord::get_db_block]
+set link_members [port_registers $link_ports $link_levels]
+set pin_levels [lmap name [matching_ports $link_ports] {lindex [port_location $name] 1}]
+set core [$block getCoreArea]
+set link_region [odb::dbRegion_create $block link_registers]
+odb::dbBox_create $link_region [$core xMin] \
+  [database_units [expr {[tcl::mathfunc::min {*}$pin_levels] - $link_region_margin}]] \
+  [expr {[$core xMin] + [database_units $link_region_depth]}] \
+  [database_units [expr {[tcl::mathfunc::max {*}$pin_levels] + $link_region_margin}]]
+set link_group [odb::dbGroup_create $link_region link_registers]
+foreach inst $link_members {
+  $link_group addInst $inst
+}
+puts "link registers held at the west pins: [llength $link_members]"
+
 # place globally
 global_placement {*}$timing_driven -density $place_density
 

@@ -122,6 +122,13 @@ set scan_enable_value 0
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_R
 
+# The deinterleaver link's registers are held in a strip along the west edge,
+# as deep as link_region_depth and link_region_margin beyond the pins' span.
+set link_ports {in_*}
+set link_levels 2
+set link_region_depth 15.0
+set link_region_margin 5.0
+
 # clock tree
 # Clock wires are priced as M5, which carries the trunks; the platform's
 # average of the lower layers makes the tree look twice as slow as it routes.
