@@ -107,8 +107,12 @@ proc tune_macro_tap {index lift} {
     set lifted [macro_miss $clock_pin $aim]
     puts [format "%s/%s: lifted onto %s, arrival %.1f ps, aim %.1f ps" [$inst getName] $name [$upper getName] \
       [expr {$aim + $lifted}] $aim]
-    if {$lifted > $miss || ($lifted < -$tolerance && abs($lifted) > abs($miss) + 20)} {
-      # The lift lost time or overshot by far, so it is taken back.
+    set upper_slew [load_slew $upper]
+    if {$lifted > $miss || ($lifted < -$tolerance && abs($lifted) > abs($miss) + 20)
+        || $upper_slew > $::clock_slew_target} {
+      # The lift lost time, overshot by far, or left the upper net's loads
+      # slower than the slew target, so it is taken back. A trunk buffer of
+      # the largest size can take no more leaf buffers.
       $input disconnect
       $input connect $lower
       $leaf setLocation {*}$place

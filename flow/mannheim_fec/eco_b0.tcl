@@ -287,30 +287,42 @@ proc strengthen_drivers {misses} {
   return $strengthened
 }
 
-# Buffer each output port net that is still over the target halfway between
-# its driver and the port, and return the count
+# Buffer each net with one load that is still over the target halfway between
+# its driver and the load, and return the count
 # The port buffers of A0 stand up to 95 um from their pins, and repair does
-# not cut a routed net for its length. The port buffers are under dont_touch,
-# which is lifted while the new buffer goes in behind one.
-proc buffer_port_nets {misses} {
+# not cut a routed net for its length. A weak driver boxed in by its
+# neighbours, often ahead of a syndrome macro pin, can take no stronger cell
+# in place. The port buffers are under dont_touch, which is lifted while the
+# new buffer goes in behind one.
+proc buffer_long_nets {misses} {
   set block [ord::get_db_block]
   set count 0
   foreach miss $misses {
     lassign $miss slew name net
-    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $ports] != 1 || [llength $driver] != 1 || [net_worst_slew $net] <= $::slew_target} {
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $ports] + [llength $loads] != 1
+        || [net_worst_slew $net] <= $::slew_target} {
       continue
     }
-    lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x0 y0
-    set box [[lindex [[$block findBTerm [get_full_name $ports]] getBPins] 0] getBBox]
-    set x [microns [expr {($x0 + ([$box xMin] + [$box xMax]) / 2) / 2}]]
-    set y [microns [expr {($y0 + ([$box yMin] + [$box yMax]) / 2) / 2}]]
     set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    lassign [$driver_inst getLocation] x0 y0
+    if {[llength $ports] == 1} {
+      set box [[lindex [[$block findBTerm [get_full_name $ports]] getBPins] 0] getBBox]
+      set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $loads]]] findITerm \
+        [get_property $loads lib_pin_name]]
+      lassign [$load_iterm getAvgXY] found x1 y1
+    }
+    set x [microns [expr {($x0 + $x1) / 2}]]
+    set y [microns [expr {($y0 + $y1) / 2}]]
     set kept [$driver_inst isDoNotTouch]
     $driver_inst setDoNotTouch 0
     insert_buffer -net [get_full_name $net] -buffer_cell $::port_buffer -location [list $x $y] \
-      -buffer_name eco_port -net_name eco_port
+      -buffer_name eco_long -net_name eco_long
     $driver_inst setDoNotTouch $kept
     incr count
     puts [format "%s: %.1f ps, buffered at %.1f %.1f" $name $slew $x $y]
@@ -479,16 +491,17 @@ set reverted {}
 # under the target are buffered. Hold is then repaired on the fast corner,
 # and setup where the repairs took it below 0. Each reroute moves some wires
 # of untouched neighbours, which then read a few ps slower, so the rounds end
-# once no net is over 95 ps, or after the last check.
-set eco_rounds 5
+# once no net is over 95 ps and neither check misses, or after the last check.
+set eco_rounds 6
 set slew_stop 95
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set misses [with_scan_enable_free {slew_misses $slew_target $clock_nets}]
   set hold_worst [expr {[sta::worst_slack -min] / [unit_ps]}]
+  set setup_worst [expr {[sta::worst_slack -max] / [unit_ps]}]
   set worst [expr {[llength $misses] ? [lindex $misses 0 0] : 0.0}]
-  puts [format "round %d: %d nets over %d ps, worst %.1f ps, hold WNS %.1f ps" $round [llength $misses] \
-    $slew_target $worst $hold_worst]
-  if {($worst <= $slew_stop && $hold_worst >= 0) || $round == $eco_rounds} {
+  puts [format "round %d: %d nets over %d ps, worst %.1f ps, hold WNS %.1f ps, setup WNS %.1f ps" $round \
+    [llength $misses] $slew_target $worst $hold_worst $setup_worst]
+  if {($worst <= $slew_stop && $hold_worst >= 0 && $setup_worst >= 0) || $round == $eco_rounds} {
     break
   }
   set before [cell_state]
@@ -497,7 +510,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   map_rows
   with_scan_enable_free {
     puts "[strengthen_drivers $misses] drivers strengthened in place"
-    puts "[buffer_port_nets $misses] port nets buffered"
+    puts "[buffer_long_nets $misses] long nets buffered"
     repair_design -slew_margin [expr {100.0 * ($slew_limit - $slew_target) / $slew_limit}] -match_cell_footprint
   }
   repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2 -skip_cell_moves -match_cell_footprint
