@@ -492,7 +492,7 @@ set reverted {}
 # and setup where the repairs took it below 0. Each reroute moves some wires
 # of untouched neighbours, which then read a few ps slower, so the rounds end
 # once no net is over 95 ps and neither check misses, or after the last check.
-set eco_rounds 6
+set eco_rounds 8
 set slew_stop 95
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set misses [with_scan_enable_free {slew_misses $slew_target $clock_nets}]
