@@ -802,7 +802,7 @@ The self-checking testbench is written from the interface, and ``design.json`` n
      - the failing cases of the design review, then three m256 loads after a core reset, each with every
        period at 512 cycles, every block out within eight periods and the payload exact: one error in every
        row and column of B[0] to B[57]; errors in B[0] to B[33] that put three in every codeword of pairs 1
-       to 34; and three errors in every row and column of the odd blocks B[1] to B[33], each row's three in
+       to 33; and three errors in every row and column of the odd blocks B[1] to B[33], each row's three in
        one data word. The last two hold FAILED at 0 and CORRECTED equal to the errors sent
    * - ``+test=stress``
      - m256 at a pre-FEC bit error rate of 4e-3 from B[1] on and 1e-3 in B[0], with the line rate held, then

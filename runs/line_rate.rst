@@ -30,7 +30,7 @@ in ``+test=review``, the release and slot 0 loads in ``+test=stress``. Each can 
      - cycle 5219: ``in_ready is 0 in cycle 24 of T(10) with 23 words of B[10] taken``; low in cycles 24 to
        28 of T(10), which then lasted 517 cycles
    * - three errors (seed 22)
-     - three in every codeword of pairs 1 to 34, 13,056 in all
+     - three in every codeword of pairs 1 to 33 (errors in B[0] to B[33]), 13,056 in all
      - cycle 3660: ``in_ready is 0 in cycle 1 of T(7)``; B[10] left with two wrong bits, CORRECTED 13,048
        for 13,056 errors sent, and B[27] to B[31] left 8.06 to 8.72 periods after their first word
 
