@@ -729,8 +729,9 @@ The 14 data macros stand in one row along the south edge, unrotated, as seven pa
 pair is mirrored (MY), so the pin edges of both face a common channel that holds no cells. The correction
 unit and the bank arbiters sit in the band directly north of the row, with the buses of every stream along
 it. The ten syndrome macros stand in the middle of the logic band as five pin-facing pairs, with the
-decoders and the scheduler around them. The ingest sits west by the deinterleaver pins, the release east by
-the client pins, and the registers along the north edge by the AXI pins. Scan inputs enter on the west edge
+decoders and the scheduler around them. The ingest sits west by the deinterleaver pins, with the link's own
+registers held in a strip 15 um deep along the west edge, the release east by the client pins, and the
+registers along the north edge by the AXI pins. Scan inputs enter on the west edge
 and scan outputs leave on the east edge.
 
 The power grid runs from followpins on M1 and M2 through straps on M5 and M6 to a mesh on M8 and M9, whose
