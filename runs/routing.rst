@@ -418,3 +418,85 @@ with its default, and gave its reason::
 With ``-routability_driven`` added to global placement, the placed database came out identical to that of
 ``route-10`` and its log shows no routability round, so the later stages did not run again. Neither change was
 kept. The overflow stays open in the README's known weaknesses.
+
+
+Layouts of the mended RTL: route-13 to route-17
+-----------------------------------------------
+
+The RTL changes of the line-rate record (line_rate.rst) were laid out one by one, each with ``make gds``
+at 8 threads in a fresh clone and a build folder of its own. The figures are the flow's own, on its
+extraction, and rest on the macros' typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 10 10 26
+
+   * - run
+     - source
+     - setup WNS, SS (ps)
+     - hold WNS, FF (ps)
+     - overflow
+     - worst path
+   * - route-13
+     - syndrome and correction mends (af27243)
+     - +11.5
+     - +16.5
+     - 4 tracks
+     - \-
+   * - route-14
+     - all four mends (df5a178)
+     - -10.0
+     - +13.3
+     - 6 tracks
+     - ``in_valid`` to the ``in_ready`` register
+   * - route-15
+     - both outcomes of ``in_ready`` registered (0e76c8a)
+     - -13.6
+     - +15.0
+     - 8 tracks
+     - port valid register to ``in_ready``
+   * - route-16
+     - link registers held at their pins (55cf3a3)
+     - +0.6
+     - +15.6
+     - 4 tracks
+     - \-
+   * - route-17
+     - macro leaf lifts held to the clock slew target (66715f5)
+     - +0.3
+     - +11.5
+     - 8 tracks
+     - \-
+
+The fold of flips into strip reads added about 6,100 cells, and the placement that followed moved the
+ingest's control logic inward. In ``route-14`` the ``in_valid`` pin sat at y 184 um and the logic that sets
+the ``in_ready`` register 85 um east of it, so ``in_valid`` crossed a chain of three buffers before four gate
+levels, and the register, already clocked 22.7 ps late by the port register lag, missed by 10 ps::
+
+   613.0 1011.5 v input external delay
+    28.1 1065.4 v rebuffer44984/Y (BUFx12f_ASAP7_75t_SL)
+    23.8 1089.2 v rebuffer2371/Y (BUFx6f_ASAP7_75t_SL)
+    49.9 1139.1 v input131/Y (BUFx4_ASAP7_75t_R)
+    ...
+         -10.3   slack (VIOLATED)
+
+Commit 0e76c8a registers both outcomes of ``in_ready`` and lets the port register's valid bit select
+between them, so that ``in_valid`` meets only that register. In ``route-15`` the placer then put the port
+valid register itself 191 um from its pin, and the output path to ``in_ready`` missed by 13.6 ps. Commit
+55cf3a3 holds the 132 registers within two cells of an ``in_*`` port (the 128 data bits, ``in_sob``, the
+valid bit and the two ``in_ready`` registers) in a strip 15 um deep along the west edge, and ``route-16``
+met setup.
+
+The B0 ECO on ``route-16`` (``b0-3``) left 4 data nets over 100 ps (worst 157.6 ps, a weak inverter boxed in
+ahead of a syndrome macro pin) and setup at -5.4 ps, and the A0 tree already held one clock net whose loads
+read 130.5 ps: seven leaf buffers of macro clock pins had been lifted onto one trunk net whose driver was of
+the largest size, which the frozen tree of B0 cannot mend. Commit 66715f5 takes back a lift that leaves the
+upper net's loads over the 85 ps slew target, and lets the ECO buffer any one-load net halfway to its load
+and go on while setup misses. On ``route-17`` no clock pin is over 100 ps. Its ECO ``b0-4`` (six rounds)
+left one net at 164.7 ps, where the halfway buffer had legalized 14 um short of the middle of its net;
+``b0-5`` (eight rounds, 99f31f1) took it to 91.2 ps and ended with no net over 100 ps, setup +0.2 ps and
+hold +7.4 ps with 10 ps of uncertainty, with 339 cells added and none moved.
+
+Global routing of ``route-17`` ends 8 tracks over the reserved capacity on 8 gcell edges. The congestion
+report places three 7 to 11 um above the data macro row at x 153 and 202 um and four in the syndrome macro
+band at x 121, 194 and 245 um. Detailed routing ends with no violation.
