@@ -471,7 +471,87 @@ does not give the figure.
      - 0
      - 20,571
      - signoff.rst
+   * - route-13
+     - af27243 (syndrome and correction mends), 8 threads
+     - routed, filled, GDS
+     - +11.5 (flow)
+     - 0 (flow)
+     - +16.5 (flow)
+     - 4 edges, 4 tracks
+     - 0 (router)
+     - \-
+     - routing.rst
+   * - route-14
+     - df5a178 (all four line-rate mends), 8 threads
+     - routed, filled, GDS
+     - -10.0 (flow)
+     - -10 (flow)
+     - +13.3 (flow)
+     - 6 edges, 6 tracks
+     - 0 (router)
+     - \-
+     - routing.rst
+   * - route-15
+     - 0e76c8a (both outcomes of in_ready registered), 8 threads
+     - routed, filled, GDS
+     - -13.6 (flow)
+     - -59 (flow)
+     - +15.0 (flow)
+     - 8 edges, 8 tracks
+     - 0 (router)
+     - \-
+     - routing.rst
+   * - route-16
+     - 55cf3a3 (link registers held at their pins), 8 threads
+     - routed, filled, GDS
+     - +0.6 (flow)
+     - 0 (flow)
+     - +15.6 (flow)
+     - 4 edges, 4 tracks
+     - 0 (router)
+     - 21,928
+     - routing.rst
+   * - b0-3
+     - ECO of route-16, flow of 55cf3a3
+     - routed, filled, GDS; 4 nets over 100 ps, one clock net at 130.5 ps
+     - -5.4 (flow)
+     - \-
+     - +10.6 (flow, FF, 10 ps)
+     - \-
+     - 0 (router)
+     - \-
+     - routing.rst
+   * - route-17
+     - 66715f5 (lifts held to the clock slew target), 8 threads
+     - routed, filled, GDS (A0 database)
+     - +0.3 (flow)
+     - 0 (flow)
+     - +11.5 (flow)
+     - 8 edges, 8 tracks
+     - 0 (router)
+     - 21,839
+     - routing.rst
+   * - b0-4
+     - ECO of route-17, flow of 66715f5 (six rounds)
+     - routed, filled, GDS; 1 net over 100 ps (164.7 ps)
+     - +0.2 (flow)
+     - 0 (flow)
+     - +7.4 (flow, FF, 10 ps)
+     - \-
+     - 0 (router)
+     - 21,873
+     - routing.rst
+   * - b0-5
+     - ECO of route-17, flow of 99f31f1 (eight rounds)
+     - routed, filled, GDS (B0 database); no net over 100 ps
+     - +0.2 (flow)
+     - 0 (flow)
+     - +7.4 (flow, FF, 10 ps)
+     - \-
+     - 0 (router)
+     - 21,873
+     - routing.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
-placement. Runs from ``route-2`` on take that RTL, and later changes touch only the testbench, the flow, the
-checks and the documents.
+placement. Runs from ``route-2`` to ``release-b0`` take that RTL. The line-rate mends (line_rate.rst) changed
+the RTL from af27243 to 0e76c8a, in the same outline, and runs from ``route-13`` on take it.
