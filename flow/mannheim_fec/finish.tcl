@@ -219,13 +219,17 @@ if {$clock_slew_changes > 0} {
 
 # repair slew, then setup and hold, on the trimmed tree
 # The extracted wires give some long nets more load than the estimates did,
-# so slew is repaired again here.
+# so slew is repaired again here. Setup is repaired to 10 ps, because the
+# sign-off extraction read the rst_n paths to the release's registers of
+# route-17 2.6 ps short where this one read them met. The margin is set here,
+# since a change in setup.tcl would place and route A0 again.
+set routed_setup_margin 10
 set before [cell_state]
 global_route -start_incremental
 with_scan_enable_free {
   repair_design
 }
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_timing -setup -setup_margin $routed_setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 reroute_changes $before {} finish_drc.rpt
 
