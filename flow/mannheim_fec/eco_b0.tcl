@@ -16,6 +16,10 @@ set slew_target 90
 set slew_limit 100
 set hold_target 3
 set setup_floor 5
+# A long net behind a boxed-in driver is cut by a BUFx6f, since chains of
+# small buffers that later rounds add to the same wire took a path of B0 on
+# route-17 with its 10 ps of A0 setup margin to -0.2 ps.
+set long_net_buffer BUFx6f_ASAP7_75t_R
 
 proc extract_both_corners {spef} {
   extract_parasitics -ext_model_file $::extraction_rules
@@ -321,7 +325,7 @@ proc buffer_long_nets {misses} {
     set y [microns [expr {($y0 + $y1) / 2}]]
     set kept [$driver_inst isDoNotTouch]
     $driver_inst setDoNotTouch 0
-    insert_buffer -net [get_full_name $net] -buffer_cell $::port_buffer -location [list $x $y] \
+    insert_buffer -net [get_full_name $net] -buffer_cell $::long_net_buffer -location [list $x $y] \
       -buffer_name eco_long -net_name eco_long
     $driver_inst setDoNotTouch $kept
     incr count
@@ -492,7 +496,7 @@ set reverted {}
 # and setup where the repairs took it below 0. Each reroute moves some wires
 # of untouched neighbours, which then read a few ps slower, so the rounds end
 # once no net is over 95 ps and neither check misses, or after the last check.
-set eco_rounds 8
+set eco_rounds 10
 set slew_stop 95
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set misses [with_scan_enable_free {slew_misses $slew_target $clock_nets}]
