@@ -230,12 +230,6 @@ with_scan_enable_free {
   repair_design
 }
 repair_timing -setup -setup_margin $routed_setup_margin {*}$setup_repair_options
-
-# Repair slew once more, because a cell that setup repair sized up can load a
-# weak driver past the limit: route-18 left one inverter's net at 256 ps.
-with_scan_enable_free {
-  repair_design
-}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 reroute_changes $before {} finish_drc.rpt
 
