@@ -500,3 +500,47 @@ hold +7.4 ps with 10 ps of uncertainty, with 339 cells added and none moved.
 Global routing of ``route-17`` ends 8 tracks over the reserved capacity on 8 gcell edges. The congestion
 report places three 7 to 11 um above the data macro row at x 153 and 202 um and four in the syndrome macro
 band at x 121, 194 and 245 um. Detailed routing ends with no violation.
+
+The whole A0 run ``signoff-9`` on ``route-17`` read setup -2.6 ps at SS on 25 paths from ``rst_n`` to the
+release's packing registers (signoff.rst), where the flow's extraction had read them met. Commit 2ae7eda
+repairs setup to a 10 ps margin after routing, and ``route-18`` reads +10.1 ps of setup and +11.5 ps of hold
+on the flow's extraction, 8 overflow tracks on 8 gcell edges and no router violation. Its ECO ``b0-6`` (the
+ECO of 99f31f1) left one net at 102.0 ps and setup at -0.2 ps, on a path through seven buffers that the
+rounds had added one by one to the same wire. ``b0-7`` (9420a00) cuts such nets with a BUFx6f and allows ten
+rounds. It ends with no net over 100 ps, setup +3.8 ps and hold +6.4 ps over the 10 ps uncertainty on the
+flow's extraction, and 352 cells added and none moved. Rebuilt in a second clone at 4 threads, its DEF is
+byte for byte the same.
+
+The whole A0 run ``signoff-10`` on ``route-18`` then failed electrical alone: 10 data pins over 150 ps at SS,
+worst 255.8 ps at the input of an OA332 driven by an INVx1 over a net that detailed routing detours past
+syndrome macro 5. The flow's repair judges slew on the routing guides, where these nets read fast. Two rounds
+that repair such nets on the extraction at the end of the finish stage were tried on ``route-18`` and not
+kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - change after the post-route repair
+     - setup, SS (ps)
+     - hold, FF (ps)
+     - pins over 150 ps (flow's extraction)
+   * - ``route-18``
+     - none
+     - +10.1
+     - +11.5
+     - 12, worst 255.9 ps
+   * - ``route-18a``
+     - two rounds: every one-load net over 120 ps buffered halfway to its load
+     - +10.4
+     - +11.5
+     - 6, worst 200.7 ps
+   * - ``route-18b``
+     - three rounds: as 18a, and the driver of a net with more loads sized up
+     - -1.6
+     - +1.7
+     - 3, worst 155.4 ps
+
+A second slew repair right after the setup repair (ad30ac7, reverted in 8ea97f4) found nothing and left the
+DEF byte for byte the same. The B0 ECO, whose rounds judge slew on the extraction and strengthen drivers in
+place, brings every one of these nets under 100 ps. A0's slew stays open in ``signoff/pending``.

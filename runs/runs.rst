@@ -551,6 +551,66 @@ does not give the figure.
      - 0 (router)
      - 21,873
      - routing.rst
+   * - signoff-9
+     - route-17, fresh clone of 66715f5
+     - whole A0 run, stopped after the slack check failed
+     - -2.6 (sign-off)
+     - -28.8 (sign-off)
+     - \-
+     - \-
+     - 0
+     - \-
+     - signoff.rst
+   * - route-18
+     - 2ae7eda (setup repaired to 10 ps after routing), 8 threads
+     - routed, filled, GDS (A0 database)
+     - +10.1 (flow)
+     - 0 (flow)
+     - +11.5 (flow)
+     - 8 edges, 8 tracks
+     - 0 (router)
+     - \-
+     - routing.rst
+   * - b0-6
+     - ECO of route-18, flow of 99f31f1
+     - routed, filled, GDS; 1 net at 102.0 ps
+     - -0.2 (flow)
+     - \-
+     - +6.4 (flow, FF, 10 ps)
+     - \-
+     - 0 (router)
+     - 21,873
+     - routing.rst
+   * - b0-7
+     - ECO of route-18, flow of 9420a00
+     - routed, filled, GDS (B0 database); no net over 100 ps
+     - +3.8 (flow)
+     - 0 (flow)
+     - +6.4 (flow, FF, 10 ps)
+     - \-
+     - 0 (router)
+     - 21,882
+     - routing.rst
+   * - route-18a
+     - route-18 with a slew round on the extraction (not committed)
+     - routed
+     - +10.4 (flow)
+     - 0 (flow)
+     - +11.5 (flow)
+     - \-
+     - \-
+     - \-
+     - routing.rst
+   * - route-18b
+     - route-18a with drivers of many-load nets sized up (not committed)
+     - routed
+     - -1.6 (flow)
+     - -3.2 (flow)
+     - +1.7 (flow)
+     - \-
+     - \-
+     - \-
+     - routing.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` to ``release-b0`` take that RTL. The line-rate mends (line_rate.rst) changed

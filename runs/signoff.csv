@@ -1,20 +1,20 @@
 name,figure,value
 mannheim_fec,bench_block_latency_periods,6.9
-mannheim_fec,bench_decodes_per_period,57.3
+mannheim_fec,bench_decodes_per_period,57.4
 mannheim_fec,bench_input_rate_pct,100
 mannheim_fec,bench_ready_latency_periods,6.9
-mannheim_fec,cell_area_um2,20555.6
+mannheim_fec,cell_area_um2,21670.2
 mannheim_fec,core_area_um2,56423.3
 mannheim_fec,die_area_um2,90479
 mannheim_fec,excepted_endpoints,0
 mannheim_fec,exceptions,2
-mannheim_fec,hold_slack_ns,0.013992
+mannheim_fec,hold_slack_ns,0.009959
 mannheim_fec,period_ns,0.943
-mannheim_fec,power_mw,210.754
-mannheim_fec,setup_slack_ns,0.008408
-mannheim_fec,synth_cells,116256
-mannheim_fec,timed_endpoints,96162
-mannheim_fec,wire_length_um,1.5197e+06
+mannheim_fec,power_mw,212.141
+mannheim_fec,setup_slack_ns,0.007191
+mannheim_fec,synth_cells,126025
+mannheim_fec,timed_endpoints,100806
+mannheim_fec,wire_length_um,1.58402e+06
 mannheim_fec_b0,b0_touched_pct,0.182764
 mannheim_fec_b0,bench_block_latency_periods,6.9
 mannheim_fec_b0,bench_decodes_per_period,57.3

@@ -820,3 +820,84 @@ netlist read setup -0.4 ps in func at SS. The hand-off targets were then changed
 command's own extraction (``signoff run --only parasitics``), and ``make handoff`` again in the same clone
 built and passed both revisions, with setup +8.4 ps (A0) and +8.6 ps (B0) at SS, as in sign-off
 (``doc/integration.rst``).
+
+
+Whole A0 runs on the mended RTL: signoff-9 and signoff-10
+----------------------------------------------------------
+
+Run ``signoff-9`` is ``make signoff-a0 TOOL_THREADS=8 SIGNOFF_OPTIONS="--record -j 12"`` in a fresh clone of
+66715f5 on a copy of the build folder of ``route-17``, which make found up to date. It was stopped after 45
+minutes, once the slack check had failed::
+
+    FAIL  slack        35 of 36 items passed, 2530 s
+            fail setup/func/SS: -0.0026 ns (at least 0), rst_n to u_data_side.u_release.partial[56]$_SDFFE_PP0P_/D;
+            25 of 50219 endpoints miss, by 0.02879 ns in all
+
+Every check that had ended by then passed: lock, size, structure, bench (16 of 16), design, coverage, equiv,
+gatesim (24 of 24), mutants, lvs, rtl, drc, corners, crossings, placement and grid. The fix (finish stage
+repairs setup to 10 ps) is in routing.rst.
+
+Run ``signoff-10`` is the same command in a fresh clone of 2ae7eda on the build folder of ``route-18``. The
+sign-off command ran to its verdict in 1 h 39 min and wrote the A0 rows of ``runs/signoff.csv``, which are
+committed as the command wrote them::
+
+    PASS  bench        16 of 16 items passed, 74 s
+    PASS  gatesim      24 of 24 items passed, 444 s
+    PASS  mutants      2 of 2 items passed, 534 s
+    PASS  rtl          7 of 7 items passed, 751 s
+    PASS  drc          3 of 3 items passed, 1091 s
+    FAIL  electrical   9 of 13 items passed, 3356 s
+            fail slew/func/SS: 10 pins over; worst _184396_/B1 0.2558 ns (at most 0.15), _144595_/Y 0.2531 ns (at most 0.15)
+            fail slew/func/TT: 4 pins over; worst _184396_/B1 0.1638 ns (at most 0.15), _144595_/Y 0.1593 ns (at most 0.15)
+    PASS  slack        36 of 36 items passed, 3366 s
+    PASS  clocks       16 of 16 items passed, 5146 s
+    PASS  ir           2 of 2 items passed, 5528 s
+    PASS  routing      5 of 5 items passed, 5941 s
+    SIGNOFF FAIL mannheim_fec (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict is SIGNOFF FAIL on the electrical check alone, with ``signoff/pending`` empty at 2ae7eda. The
+data transition misses sit on one-load nets from weak inverters beside syndrome macro 5 (routing.rst), and
+the row ``mannheim_fec:electrical`` now holds them in ``signoff/pending``, under which the same run would end
+in SIGNOFF OPEN; it was not run again. Every other check passed: lock, size (126,025 cells synthesized),
+design, bench, structure, coverage (99.8% of lines, 99.4% of branches), equiv, mutants (28 of 30 and 19 of
+20), gatesim, placement, lvs (0 opens, 0 shorts, every port labelled), rtl, drc (0 markers in the judged
+rules), grid, crossings, power (212.1 mW at TT on the workload), parasitics, slack (36 of 36), corners,
+exceptions, constrained, clocks (16 of 16; port registers within 26.6 ps of the mean at SS against
+47.2 ps, clock-pin slew 29.1 ps at TT), sdc, macros, ir (1.54% on VDD at data bank 4, 1.53% on VSS at data
+bank 6) and routing (0 opens, 0 shorts, 0 rule violations, nothing above M7), and goals.
+
+The slack of the sign-off timing of A0, with the macros' typical-only views (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +7.2 ps
+     - +42.5 ps
+     - +123.2 ps
+     - +22.4 ps
+     - +177.0 ps
+     - +10.0 ps
+   * - shift
+     - +4,461.7 ps
+     - +42.5 ps
+     - +4,629.9 ps
+     - +22.4 ps
+     - +4,709.9 ps
+     - +10.0 ps
+
+After the sign-off command, ``make signoff-a0`` ran the floorplan check and the project's own checks on the
+same build folder: the floorplan and scan check (utilization 49.5% of the core, 16 chains over 23,757 scan
+flops), scan shift through all 16 chains, the four-state simulation on the RTL and on the routed netlist,
+the Vt mix (SLVT 4.5% of 155,808 cells, LVT 7.7%), hold buffers (1,715 buffers, 0.62% of cell area), the B0
+exposure (454 of 160,945 data nets above 100 ps, 0.29% of instances) and the clock tree (clk mean insertion
+343.4 ps, skew 47.5 ps over 23,709 registers; aclk 347.4 ps, offset +4.0 ps; macro leads +36.6 to
++56.0 ps, on the flow's extraction). All passed. ``make signoff-a0`` exits 1, since the sign-off verdict
+failed.
