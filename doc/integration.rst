@@ -34,7 +34,54 @@ balances the ``aclk`` sinks to the ``clk`` sinks. Every path between the two dom
 synchronous path, with one ``clk`` period for setup and the common edge for hold. The block's timing
 therefore assumes that the two pins see coincident edges. Any skew that the chip's clock network leaves
 between ``clk`` and ``aclk`` at the pins adds to those crossing paths, so you must balance the two pin
-arrivals and check the skew you leave against the crossing slack in the block's timing views.
+arrivals within the skew that the block allows.
+
+The crossing paths run between registers inside the block (``u_registers``: the MODE register and the
+active mode, and the read data from the counters and STATUS), so the timing views, which hold only port
+arcs and checks, do not show them. Their worst slack at the sign-off extraction is below (``make
+timing-excerpt``, the macros' typical-only views, so estimates). An ``aclk`` pin later than ``clk`` takes its
+skew from the hold slack of clk to aclk and the setup slack of aclk to clk, and an earlier one from the other
+two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - check
+     - A0 SS
+     - A0 FF
+     - B0 SS
+     - B0 FF
+   * - clk to aclk
+     - setup
+     - +186.0 ps
+     - +520.9 ps
+     - +183.5 ps
+     - +519.4 ps
+   * - clk to aclk
+     - hold
+     - +85.2 ps
+     - +53.7 ps
+     - +80.3 ps
+     - +48.8 ps
+   * - aclk to clk
+     - setup
+     - +626.2 ps
+     - +783.0 ps
+     - +626.3 ps
+     - +783.1 ps
+   * - aclk to clk
+     - hold
+     - +101.6 ps
+     - +27.4 ps
+     - +96.5 ps
+     - +22.3 ps
+
+A0 therefore allows ``aclk`` up to 53.7 ps after ``clk`` at the pins and up to 27.4 ps before it, and B0
+48.8 ps after and 22.3 ps before, so a chip that may carry either revision must keep ``aclk`` within those two
+bounds of ``clk``. The hold slacks already include each revision's hold uncertainty
+(5 ps for A0, 10 ps for B0). The A0 figures come from ``route-18`` with the extraction of ``signoff-10``, and
+the B0 figures from ``b0-7`` with that of ``signoff-11``.
 
 In scan shift the tester drives ``clk`` and ``aclk`` at 10 ns (100 MHz) and in phase.
 
@@ -235,10 +282,10 @@ The SPEF is the sign-off command's own extraction of the revision's layout (``si
 on the revision's configuration, into ``$(BUILD)/handoff/<revision>.work/extraction``), so that the block
 timed with the views reads the slack of its sign-off. The command writes one file a corner from one set of
 extraction rules, and the three files of a run are byte for byte the same, so the slow corner's file is handed
-off. Timed in OpenSTA with this SPEF and the functional SDC at SS, the A0 netlist reads setup +8.4 ps, as in
-``signoff-7``. The flow's own extraction (``routed.spef``), which the views used up to commit c8cbb68, read
--0.4 ps there. The extraction takes about 36 minutes a revision, since the check that it runs times both modes
-at every corner, one session after another.
+off. Timed in OpenSTA with this SPEF and the functional SDC at SS, the A0 netlist of release 1.0 read setup
++8.4 ps, as in its sign-off run ``signoff-7``, where the flow's own extraction (``routed.spef``) read -0.4 ps.
+The extraction takes about 36 minutes a revision, since the check that it runs times both modes at every
+corner, one session after another.
 
 Each timing view is written in a router session of its own, with only that corner's cell libraries loaded, the
 handed-off SPEF and the functional constraints. With several corners loaded in one session, a fast view can
@@ -266,8 +313,9 @@ What the views leave out
   derate, and the kit has one set of extraction rules, so the same SPEF serves every corner. Every figure of
   the timing views is therefore an estimate. The views include the constraints' 5% on-chip variation, with
   the early values in the timing groups that carry an ``sdf_cond``.
-- The netlist has no taps, fillers or supply connections, and the SPEF has no entry for the 2,415 drivers
-  without a load, most of them adder carry outputs that nothing reads.
+- The netlist has no taps, fillers or supply connections, and the SPEF has no entry for the drivers
+  without a load (3,504 in the sign-off extraction of ``route-18``), most of them adder carry outputs that
+  nothing reads.
 
 Checks
 ~~~~~~
@@ -298,17 +346,19 @@ Each check was seen to fail on a bad input: the router's own abstract (M8 and M9
 abstract without ``VDD``, the SS view given as the FF view (0 of 736 arrivals faster), and the SPEF of
 an earlier trim round (2,154 drivers without parasitics).
 
-``make handoff TOOL_THREADS=8`` with the hand-off targets of this commit, in a clone of e2bfacf, on the build
-folder of ``route-12`` (A0, the flow of 46ff3d4) and its ECO (B0, ``b0-2``), built the views of both
-revisions, and every check passed (B0's extraction ran with ``-j 12``, which left its time as it was). The
-extraction took 2,240 s for A0 and 2,147 s for B0, each timing view 7 to 10 s and each abstract 5 s. The
-latest clock to output of each view is below. TT arrivals are 0.71 to 0.74 of SS in both revisions, and FF
-arrivals 0.76 to 0.80 of TT. Each netlist links with 146,114 instances (A0) and 146,381 (B0) and 411 ports,
-and, timed with the handed-off SPEF and each mode's SDC at SS, reads setup +8.4 ps and hold +36.0 ps in func
-for A0 and +8.6 ps and +31.1 ps for B0 (sign-off: +8.4 and +35.4 ps, +8.6 and +31.2 ps). The views rest on the
-macros' typical-only views, so these figures are estimates. With the flow's own SPEF, the same target at
-22acb60 and at e2bfacf gave 691.2 ps (A0) and 691.6 ps (B0) at SS, and at 7e7fb7e on ``route-10`` and ``b0-1``
-694.4 ps and 691.5 ps.
+The figures below are those of release 1.0, whose RTL and layouts main has since replaced. ``make handoff``
+has not been run on the present layouts (``route-18`` and ``b0-7``), so their views are built by the same
+targets but their figures are not yet recorded. ``make handoff TOOL_THREADS=8`` with the hand-off targets of
+release 1.0, in a clone of e2bfacf, on the build folder of ``route-12`` (A0, the flow of 46ff3d4) and its ECO
+(B0, ``b0-2``), built the views of both revisions, and every check passed (B0's extraction ran with ``-j 12``,
+which left its time as it was). The extraction took 2,240 s for A0 and 2,147 s for B0, each timing view 7 to
+10 s and each abstract 5 s. The latest clock to output of each view is below. TT arrivals are 0.71 to 0.74 of
+SS in both revisions, and FF arrivals 0.76 to 0.80 of TT. Each netlist links with 146,114 instances (A0) and
+146,381 (B0) and 411 ports, and, timed with the handed-off SPEF and each mode's SDC at SS, reads setup +8.4 ps
+and hold +36.0 ps in func for A0 and +8.6 ps and +31.1 ps for B0 (sign-off: +8.4 and +35.4 ps, +8.6 and +31.2
+ps). The views rest on the macros' typical-only views, so these figures are estimates. With the flow's own
+SPEF, the same target at 22acb60 and at e2bfacf gave 691.2 ps (A0) and 691.6 ps (B0) at SS, and at 7e7fb7e on
+``route-10`` and ``b0-1`` 694.4 ps and 691.5 ps.
 
 .. list-table::
    :header-rows: 1
