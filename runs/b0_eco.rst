@@ -266,6 +266,16 @@ figures as ``b0-pre2`` and the 3% goal at 0.18% of 146,090, and the project's ow
 (signoff.rst).
 
 
+The ECO on the mended RTL
+-------------------------
+
+On the layouts of the line-rate mends the ECO met new cases: a weak driver boxed in ahead of a syndrome macro
+pin, and long wires to which each round added one more small buffer. It now buffers any one-load net still
+over the target halfway to its load, with a BUFx6f, and runs up to ten rounds (routing.rst, ``b0-3`` to
+``b0-7``). ``signoff-11`` on ``b0-7`` passed every check but sdc (signoff.rst), and ``b0-8`` is the ECO under
+the B0 constraints that hold every transition to 100 ps.
+
+
 What was run and what was not
 -----------------------------
 

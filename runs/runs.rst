@@ -611,6 +611,36 @@ does not give the figure.
      - \-
      - \-
      - routing.rst
+   * - signoff-10
+     - route-18, fresh clone of 2ae7eda
+     - whole A0 run to its verdict, SIGNOFF FAIL (electrical: 10 pins over 150 ps at SS)
+     - +7.2 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - \-
+     - 0
+     - 21,670
+     - signoff.rst
+   * - signoff-11
+     - b0-7, fresh clone of 8ea97f4
+     - whole B0 run to its verdict, SIGNOFF FAIL (sdc: 150 ps on clock paths)
+     - +5.6 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF, 10 ps)
+     - \-
+     - 0
+     - 21,713
+     - signoff.rst
+   * - b0-8
+     - ECO of route-18, constraints of a4fcb01
+     - routed, filled, GDS (B0 database); no net over 100 ps
+     - +3.7 (flow)
+     - 0 (flow)
+     - +6.4 (flow, FF, 10 ps)
+     - \-
+     - 0 (router)
+     - \-
+     - signoff.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` to ``release-b0`` take that RTL. The line-rate mends (line_rate.rst) changed

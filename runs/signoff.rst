@@ -901,3 +901,69 @@ exposure (454 of 160,945 data nets above 100 ps, 0.29% of instances) and the clo
 343.4 ps, skew 47.5 ps over 23,709 registers; aclk 347.4 ps, offset +4.0 ps; macro leads +36.6 to
 +56.0 ps, on the flow's extraction). All passed. ``make signoff-a0`` exits 1, since the sign-off verdict
 failed.
+
+
+Whole B0 run on the mended RTL: signoff-11
+------------------------------------------
+
+Run ``signoff-11`` is ``make signoff-b0 TOOL_THREADS=4 B0_SIGNOFF_OPTIONS="--record -j 12"`` in a fresh clone
+of 8ea97f4, on a copy of the build folder of ``route-18`` and of the ECO ``b0-7`` (9420a00), which make found up
+to date. Its first start was killed by the kernel for lack of memory after 15 minutes, while A0's own checks
+and a timing excerpt shared the machine; it was started again alone. The configuration now includes the B0
+limits of the specification (10 ps hold uncertainty, 100 ps transition). The sign-off command ran to its
+verdict in 1 h 40 min and wrote the B0 rows of ``runs/signoff.csv``, which are committed as the command wrote
+them::
+
+    PASS  bench        16 of 16 items passed, 91 s
+    PASS  gatesim      24 of 24 items passed, 538 s
+    PASS  frozen       7 of 7 items passed, 580 s
+    PASS  electrical   13 of 13 items passed, 2733 s
+    PASS  slack        36 of 36 items passed, 2746 s
+    PASS  clocks       16 of 16 items passed, 5472 s
+    FAIL  sdc          21 of 23 items passed, 5472 s
+            fail limits/func: set_max_transition: 0.15 (at most 0.1)
+            fail limits/shift: set_max_transition: 0.15 (at most 0.1)
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL mannheim_fec_b0 (not signed off): 28 passed; failed: sdc; not applicable: antenna, rebuilt, levels, faults, record
+
+The verdict is SIGNOFF FAIL on sdc alone: the B0 modes kept 150 ps of transition on the clock paths, which
+the base limits allowed and the B0 limits do not. Every other check passed, among them electrical (no pin
+over 100 ps in either mode at any corner, the clock pins included; worst 94.7 ps at SS), slack (36 of 36),
+frozen (7 of 7), clocks (port registers within 26.2 ps of the mean), ir (1.54% on VDD, 1.53% on VSS), power
+(212.2 mW at TT) and goals (the ECO's touched share 0.23% of A0's 155,808 instances against 3%). The own
+checks after it passed: scan shift through all 16 chains, the four-state netlist run, SLVT 4.6% of 156,160
+cells, hold buffers 0.62% of cell area (1,738 buffers), the clock tree, data slew and hold under the B0
+limits, the goal's instance count and the equivalence of the B0 netlist with the RTL.
+
+The slack of the sign-off timing of B0, with 10 ps hold uncertainty and the macros' typical-only views
+(estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +5.6 ps
+     - +35.6 ps
+     - +120.9 ps
+     - +16.4 ps
+     - +177.3 ps
+     - +4.6 ps
+   * - shift
+     - +4,461.5 ps
+     - +35.6 ps
+     - +4,629.8 ps
+     - +16.4 ps
+     - +4,709.1 ps
+     - +4.6 ps
+
+Commit a4fcb01 sets every transition of the B0 modes to 100 ps. The ECO on it, ``b0-8``, differs from
+``b0-7``: 344 cells added and none moved, 175 resized and 1,074 swapped in place, no net over 100 ps, setup
++3.7 ps and hold +6.4 ps on the flow's extraction. No whole sign-off run has been made of ``b0-8``; a run
+with ``--only sdc`` was stopped, since the check extracts the layout first.
