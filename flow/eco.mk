@@ -15,7 +15,7 @@ B0_GDS = $(B0_DIR)/mannheim_fec.gds
 
 # ECO on the routed A0 database and its extraction
 $(B0_DIR)/eco.sha: FORCE $(BUILD)/routed.odb $(ROUTED_SPEF)
-	$(call stamp,$(BUILD)/routed.odb $(ROUTED_SPEF) $(B0_SDC_FILES) $(FLOW_SETTINGS) $(FLOW_DIR)/eco_b0.tcl,$(FLOW_TOOL))
+	$(call stamp,$(BUILD)/routed.odb $(ROUTED_SPEF) $(B0_SDC_FILES) $(FLOW_SETTINGS) $(FLOW_DIR)/slew_repair.tcl $(FLOW_DIR)/eco_b0.tcl,$(FLOW_TOOL))
 
 $(B0_ODB) $(B0_DEF) $(B0_NETLIST) $(B0_SPEF) &: $(B0_DIR)/eco.sha
 	@echo "flow: eco_b0 started"

@@ -133,7 +133,7 @@ ROUTED_SPEF = $(BUILD)/routed.spef
 ROUTED_NETLIST = $(BUILD)/routed.v
 
 $(BUILD)/finish.sha: FORCE $(BUILD)/detailed_route.odb
-	$(call stamp,$(BUILD)/detailed_route.odb $(wildcard $(FUNC_SDC_FILES)) $(FLOW_SETTINGS) $(FLOW_DIR)/finish.tcl,$(FLOW_TOOL) $(FLOW_SDC))
+	$(call stamp,$(BUILD)/detailed_route.odb $(wildcard $(FUNC_SDC_FILES)) $(FLOW_SETTINGS) $(FLOW_DIR)/slew_repair.tcl $(FLOW_DIR)/finish.tcl,$(FLOW_TOOL) $(FLOW_SDC))
 
 $(BUILD)/routed.odb $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROUTED_SPEF) &: $(BUILD)/finish.sha
 	$(call flow_stage,finish)

@@ -233,6 +233,55 @@ repair_timing -setup -setup_margin $routed_setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 reroute_changes $before {} finish_drc.rpt
 
+# bring the nets that read slow on the extraction under the slew target
+# The repair above judges slew on the routing guides, where some one-load
+# nets of weak drivers read fast that detailed routing detours: route-18 had
+# 12 pins over the 150 ps limit at SS on them, worst 255.9 ps, past syndrome
+# macro 5. Each round judges the extraction of the round before, as the B0 ECO
+# does: a stronger driver in place first, which may take the setup slack at
+# its inputs down to the routed margin or keep what was less, then a BUFx6f
+# halfway along a one-load net that no stronger driver mends. Hold and setup
+# are then repaired to their margins. The target of 120 ps leaves 30 ps to
+# the limit; the rounds end once no net is over 130 ps, setup keeps 5 ps and
+# hold is met, or after the last check.
+source [file join [file dirname [info script]] slew_repair.tcl]
+set slew_target 120
+set slew_stop 130
+set setup_floor $routed_setup_margin
+set long_net_buffer BUFx6f_ASAP7_75t_R
+set long_net_prefix slew_long
+set slew_rounds 6
+set clock_nets [clock_net_set]
+extract_both_corners [file join $build_dir slew.spef]
+for {set round 1} {$round <= $slew_rounds} {incr round} {
+  set misses [with_scan_enable_free {slew_misses $slew_target $clock_nets}]
+  set setup_worst [expr {[sta::worst_slack -max] / [unit_ps]}]
+  set hold_worst [expr {[sta::worst_slack -min] / [unit_ps]}]
+  set worst [expr {[llength $misses] ? [lindex $misses 0 0] : 0.0}]
+  puts [format "slew round %d: %d nets over %d ps, worst %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $round [llength $misses] $slew_target $worst $setup_worst $hold_worst]
+  if {($worst <= $slew_stop && $setup_worst >= 5 && $hold_worst >= 0) || $round == $slew_rounds} {
+    break
+  }
+  set before [cell_state]
+  hold_clock_tree $clock_nets 1
+  global_route -start_incremental
+  map_rows
+  with_scan_enable_free {
+    puts "[strengthen_drivers $misses] drivers strengthened in place"
+    puts "[buffer_long_nets $misses] long nets buffered"
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -skip_cell_moves
+  if {[sta::worst_slack -max] < $routed_setup_margin * [unit_ps]} {
+    repair_timing -setup -setup_margin $routed_setup_margin {*}$setup_repair_options -skip_buffer_removal \
+      -skip_cell_moves
+  }
+  hold_clock_tree $clock_nets 0
+  reroute_changes $before {} slew_drc_$round.rpt
+  extract_both_corners [file join $build_dir slew.spef]
+}
+file delete [file join $build_dir slew.spef]
+
 # fill the rows
 filler_placement $fill_cells
 global_connect
