@@ -11,11 +11,16 @@ file mkdir $build_dir
 # Slew is repaired to 90 ps against the 100 ps limit, because the sign-off
 # extraction reads some nets a few ps slower than the flow's. Hold is repaired
 # to 3 ps over the 10 ps uncertainty for the same reason. A stronger driver
-# may take the setup slack at its inputs down to 5 ps, or keep what was less.
+# may take the setup slack at its inputs down to 5 ps, or keep what was less,
+# and setup is repaired to 5 ps wherever the rounds took it below that: on
+# route-19 the rounds left the path to scan_out[8] at +0.6 ps on the flow's
+# extraction, behind a buffer that cut its port net, and the sign-off
+# extraction has read paths up to 2.9 ps slower than the flow's.
 set slew_target 90
 set slew_limit 100
 set hold_target 3
 set setup_floor 5
+set setup_target 5
 # A long net behind a boxed-in driver is cut by a BUFx6f, since chains of
 # small buffers that later rounds add to the same wire took a path of B0 on
 # route-17 with its 10 ps of A0 setup margin to -0.2 ps.
@@ -203,9 +208,10 @@ set reverted {}
 # A stronger driver in place is tried first on each net over the slew target,
 # with scan_en free as sign-off judges slew, and the nets that it cannot bring
 # under the target are buffered. Hold is then repaired on the fast corner,
-# and setup where the repairs took it below 0. Each reroute moves some wires
-# of untouched neighbours, which then read a few ps slower, so the rounds end
-# once no net is over 95 ps and neither check misses, or after the last check.
+# and setup where the repairs took it below its target. Each reroute moves
+# some wires of untouched neighbours, which then read a few ps slower, so the
+# rounds end once no net is over 95 ps, hold is met and setup keeps its
+# target, or after the last check.
 set eco_rounds 10
 set slew_stop 95
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -215,7 +221,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set worst [expr {[llength $misses] ? [lindex $misses 0 0] : 0.0}]
   puts [format "round %d: %d nets over %d ps, worst %.1f ps, hold WNS %.1f ps, setup WNS %.1f ps" $round \
     [llength $misses] $slew_target $worst $hold_worst $setup_worst]
-  if {($worst <= $slew_stop && $hold_worst >= 0 && $setup_worst >= 0) || $round == $eco_rounds} {
+  if {($worst <= $slew_stop && $hold_worst >= 0 && $setup_worst >= $setup_target) || $round == $eco_rounds} {
     break
   }
   set before [cell_state]
@@ -228,8 +234,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_design -slew_margin [expr {100.0 * ($slew_limit - $slew_target) / $slew_limit}] -match_cell_footprint
   }
   repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2 -skip_cell_moves -match_cell_footprint
-  if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 {*}$setup_repair_options -skip_buffer_removal -skip_last_gasp \
+  if {[sta::worst_slack -max] < $setup_target * [unit_ps]} {
+    repair_timing -setup -setup_margin $setup_target {*}$setup_repair_options -skip_buffer_removal -skip_last_gasp \
       -skip_cell_moves -match_cell_footprint
   }
   hold_clock_tree $clock_nets 0
