@@ -93,9 +93,9 @@ reason = "every AXI4-Lite response is OKAY (Mannheim-FEC interface, Ports)"
 start = "$build/routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 
-# At most 3% of the A0 instances are added or moved. A0 has 155,808 placed cells, the fill, taps and macros
+# At most 3% of the A0 instances are added or moved. A0 has 155,915 placed cells, the fill, taps and macros
 # aside, which make check-b0-count compares with the A0 layout.
 [[goal]]
 figure = "b0_touched_pct"
-value = "100 * (cells_added + cells_moved) / 155808"
+value = "100 * (cells_added + cells_moved) / 155915"
 max = 3
