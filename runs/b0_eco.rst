@@ -275,6 +275,75 @@ over the target halfway to its load, with a BUFx6f, and runs up to ten rounds (r
 ``b0-7``). ``signoff-11`` on ``b0-7`` passed every check but sdc (signoff.rst), and ``b0-8`` is the ECO under
 the B0 constraints that hold every transition to 100 ps.
 
+On ``route-19``, whose finish stage now brings A0's slow nets under 130 ps with the same procedures, the ECO
+starts from 425 nets over 100 ps, worst 129.3 ps, where ``route-18`` gave it 455, worst 255.9 ps. The ECO of
+b9cb581 (``b0-9``) ended with no net over 100 ps but setup at +0.6 ps on the flow's extraction, on the path
+from a syndrome lane register to ``scan_out[8]``, behind the ``BUFx6f`` that it had put on the port net.
+Commit 770d8c4 repairs setup to 5 ps wherever the rounds take it below that, and ends the rounds only with
+that much kept. ``b0-10`` (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets over 90 ps
+     - worst (ps)
+     - setup WNS (ps)
+     - hold WNS (ps, 10 ps)
+     - cells added
+   * - 1
+     - 1,354
+     - 129.3
+     - +10.2
+     - +6.5
+     - 236
+   * - 2
+     - 56
+     - 122.0
+     - -7.8
+     - +7.3
+     - 13
+   * - 3
+     - 31
+     - 138.1
+     - +5.1
+     - +7.3
+     - 8
+   * - 4
+     - 29
+     - 137.9
+     - +4.0
+     - +7.3
+     - 6
+   * - 5
+     - 7
+     - 137.8
+     - +7.6
+     - +7.3
+     - 1
+   * - 6
+     - 11
+     - 128.2
+     - +7.6
+     - +7.3
+     - 8
+   * - 7
+     - 3
+     - 106.4
+     - +7.7
+     - +7.3
+     - 0
+   * - 8
+     - 0
+     - \-
+     - +7.7
+     - +7.3
+     - \-
+
+It ends with no data or clock net over 100 ps, setup +7.7 ps and hold +7.3 ps over the 10 ps uncertainty on
+the flow's extraction, 0 router and antenna violations, and 272 cells added, none moved, 160 resized and
+1,095 swapped in place.
+
 
 What was run and what was not
 -----------------------------

@@ -543,4 +543,63 @@ kept:
 
 A second slew repair right after the setup repair (ad30ac7, reverted in 8ea97f4) found nothing and left the
 DEF byte for byte the same. The B0 ECO, whose rounds judge slew on the extraction and strengthen drivers in
-place, brings every one of these nets under 100 ps. A0's slew stays open in ``signoff/pending``.
+place, brings every one of these nets under 100 ps.
+
+
+Slew rounds on the extraction
+-----------------------------
+
+Commit b9cb581 gives the finish stage the B0 ECO's slew rounds, with the procedures of both in
+``flow/mannheim_fec/slew_repair.tcl``. After the post-route repair, each round judges the extraction of the
+round before: the driver of each net over the 120 ps target takes a stronger cell in place where one brings
+the net under the target, keeps its input nets under it and leaves the setup slack at its inputs at 10 ps or
+at what it was, and a one-load net that no stronger driver mends gets a BUFx6f halfway to its load. Hold is
+then repaired to 10 ps and setup to 10 ps where it fell below. The rounds end once no net is over 130 ps,
+setup keeps 5 ps and hold is met. Run ``route-19`` reran only the finish stage on the detailed route of
+``route-18`` (8 threads, 7 minutes to the GDS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets over 120 ps (flow's extraction)
+     - worst (ps)
+     - drivers strengthened
+     - long nets buffered
+     - hold buffers
+   * - 1
+     - 85
+     - 255.9
+     - 68
+     - 14
+     - 57
+   * - 2
+     - 25
+     - 221.4
+     - 22
+     - 2
+     - 31
+   * - 3
+     - 16
+     - 133.6
+     - 15
+     - 0
+     - 1
+   * - 4
+     - 4
+     - 139.8
+     - 3
+     - 0
+     - 2
+   * - 5
+     - 2
+     - 129.3
+     - \-
+     - \-
+     - \-
+
+Setup stayed at +10.1 to +10.2 ps and hold at +11.5 ps in every round, so no setup repair ran. The hold
+repair added its buffers although the extraction read no endpoint under its 10 ps margin, since it judges
+the nets that a round changed on its own estimates. On the final extraction ``route-19`` reads setup +10.2 ps at SS,
+TNS 0 and hold +11.5 ps, with 0 router violations and 0 antenna violations, and the B0 ECO reads 425 nets of
+A0 over 100 ps, worst 129.3 ps, and no clock net over 100 ps.

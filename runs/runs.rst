@@ -641,6 +641,36 @@ does not give the figure.
      - 0 (router)
      - \-
      - signoff.rst
+   * - route-19
+     - detailed route of route-18, finish stage of b9cb581 (slew rounds on the extraction), 8 threads
+     - routed, filled, GDS (A0 database); worst slew 129.3 ps at SS (flow)
+     - +10.2 (flow)
+     - 0 (flow)
+     - +11.5 (flow)
+     - 8 edges, 8 tracks
+     - 0 (router)
+     - 21,849
+     - routing.rst
+   * - b0-9
+     - ECO of route-19, flow of b9cb581, 4 threads
+     - routed, filled, GDS; no net over 100 ps, path to ``scan_out[8]`` at +0.6 ps
+     - +0.6 (flow)
+     - 0 (flow)
+     - +7.3 (flow, FF, 10 ps)
+     - \-
+     - 0 (router)
+     - 21,880
+     - b0_eco.rst
+   * - b0-10
+     - ECO of route-19, flow of 770d8c4 (setup repaired to 5 ps), 4 threads
+     - routed, filled, GDS (B0 database); no net over 100 ps
+     - +7.7 (flow)
+     - 0 (flow)
+     - +7.3 (flow, FF, 10 ps)
+     - \-
+     - 0 (router)
+     - 21,881
+     - b0_eco.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` to ``release-b0`` take that RTL. The line-rate mends (line_rate.rst) changed
