@@ -627,7 +627,7 @@ macros that makes 42,185 um2. At 48% utilization the core needs 42,185 / 0.48 = 
 area is sqrt(1.5 x 87,885) = 363.1 um wide and 242.1 um high. With the 2.16 um core margin on every side
 and the site grid, the die is 368.4 um wide and 245.6 um high. The outline is fixed at RTL freeze by the
 same rule. The line-rate mends after the freeze took the block to 126,025 synthesized cells, which fill the
-same outline to 49.5% of the core in ``route-18``.
+same outline to 49.5% of the core in ``route-19``.
 
 Pin channels
 ~~~~~~~~~~~~
