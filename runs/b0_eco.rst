@@ -353,7 +353,11 @@ What was run and what was not
   sign-off run ``signoff-6``; ``make checks-b0 equivalence-b0`` and ``make handoff`` on copies of that build
   folder; ``timing-b0-1`` (timing_b0.rst); ``route-11`` with ``b0-pre1`` and ``timing-3``; ``route-12``
   with ``timing-4``, ``b0-2``, ``b0-pre2``, ``make checks-b0 equivalence-b0`` and ``make handoff``.
-- Run: the whole B0 run ``signoff-8`` on ``b0-2``, with the own checks after it. Not run: ``signoff run
+- Run: the whole B0 run ``signoff-8`` on ``b0-2``, with the own checks after it.
+- Run on the mended RTL: ``make b0`` for ``b0-3`` to ``b0-10``; the whole B0 runs ``signoff-11`` on ``b0-7``
+  and ``signoff-13`` on ``b0-10`` (SIGNOFF PASS), each with the own checks and the equivalence after it;
+  ``timing-b0-3`` and ``make handoff REVISION=b0`` on ``b0-10``. Not run: a whole run of ``b0-8`` or
+  ``b0-9``. Not run: ``signoff run
   --release`` on either configuration.
 - The router's clock layer range serves only clock nets that reach no register or macro clock pin, so it was
   not tried on the leaf wire; the probe's rules were. No route check was run on ``b0-try1``.

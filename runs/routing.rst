@@ -603,3 +603,7 @@ repair added its buffers although the extraction read no endpoint under its 10 p
 the nets that a round changed on its own estimates. On the final extraction ``route-19`` reads setup +10.2 ps at SS,
 TNS 0 and hold +11.5 ps, with 0 router violations and 0 antenna violations, and the B0 ECO reads 425 nets of
 A0 over 100 ps, worst 129.3 ps, and no clock net over 100 ps.
+
+A fresh clone of 1d162ec, which has the same flow, built the A0 layout from an empty build folder with
+``make gds TOOL_THREADS=8`` in about 10 minutes, synthesis included, and every stage's DEF, ``routed.v``
+included, came out byte for byte the same as that of ``route-19``.

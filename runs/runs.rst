@@ -671,6 +671,56 @@ does not give the figure.
      - 0 (router)
      - 21,881
      - b0_eco.rst
+   * - route-19 rebuilt
+     - fresh clone of 1d162ec, empty build folder, 8 threads
+     - synthesis to GDS in about 10 minutes; every stage's DEF byte for byte that of route-19
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - routing.rst
+   * - signoff-12
+     - route-19, clean clone of b9cb581
+     - whole A0 run to its verdict, SIGNOFF FAIL (electrical: only the pending row, nothing under it)
+     - +7.3 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - \-
+     - 0
+     - 21,680
+     - signoff.rst
+   * - timing-6
+     - route-19 on signoff-12's extraction
+     - timing excerpt (``make timing-excerpt``, b9cb581), no sign-off
+     - +7.3 (excerpt)
+     - 0 (excerpt)
+     - +10.2 (excerpt, FF)
+     - \-
+     - \-
+     - \-
+     - timing_a0.rst
+   * - signoff-13
+     - b0-10, clean clone of 9afd2db
+     - whole B0 run to its verdict, SIGNOFF PASS
+     - +5.8 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF, 10 ps)
+     - \-
+     - 0
+     - 21,712
+     - signoff.rst
+   * - timing-b0-3
+     - b0-10 on signoff-13's extraction
+     - timing excerpt (``make timing-excerpt REVISION=b0``, 9afd2db), no sign-off
+     - +5.8 (excerpt)
+     - 0 (excerpt)
+     - +5.9 (excerpt, FF, 10 ps)
+     - \-
+     - \-
+     - \-
+     - timing_b0.rst
 
 The RTL was frozen at commit f3d00f2 with the outline fixed at 368.4 x 245.6 um, 48.2% of the core after
 placement. Runs from ``route-2`` to ``release-b0`` take that RTL. The line-rate mends (line_rate.rst) changed

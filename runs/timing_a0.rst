@@ -1,7 +1,63 @@
 Timing of the A0 database
 =========================
 
-The final A0 database is ``route-12``: the frozen RTL of f3d00f2 through the flow of 46ff3d4, which builds
+The A0 database of the present RTL is ``route-19`` (commit b9cb581). Run ``timing-6`` is ``make
+timing-excerpt REVISION=a0`` (commit b9cb581) on the routed DEF of ``route-19`` and the extraction of its whole
+sign-off run ``signoff-12`` at SS and FF, one timer session for each mode and corner, as sign-off does. Every
+figure rests on the macros' typical-only views, which the constraints derate by 10% on their own delays, so
+every figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - func
+     - +7.3 ps
+     - +42.8 ps
+     - +176.3 ps
+     - +10.2 ps
+   * - shift
+     - +4,462.1 ps
+     - +42.0 ps
+     - +4,708.9 ps
+     - +10.9 ps
+
+Sign-off's slack check in ``signoff-12`` reads the same worst slacks in func, and in shift +42.8 ps of hold
+at SS, +4,710.0 ps of setup and +10.2 ps of hold at FF. The worst setup paths at SS all start at ``rst_n``,
+whose budget leaves 50% of the period to the block and whose tree of inverters reaches every reset
+register, and common-path pessimism removal gives nothing back on them. Without it, setup at SS reads
+-1.4 ps and hold at FF -11.3 ps.
+
+::
+
+    setup, 10 worst endpoints (ps; skew = capture less launch latency, crpr = its credit)
+        slack     skew   crpr     data  startpoint -> endpoint
+         +7.3    -49.7    0.0    350.4  rst_n -> u_data_side.u_bank_arbiter.slot_data[206]$_DFFE_PP_/D
+         +8.4    -47.0    0.0    351.4  rst_n -> u_data_side.u_bank_arbiter.slot_data[132]$_DFFE_PP_/D
+         +8.5    -43.7    0.0    369.0  rst_n -> u_data_side.u_ingest.position_row[1]$_SDFFE_PP0P_/D
+         +8.7    -45.7    0.0    355.2  rst_n -> u_data_side.u_bank_arbiter.slot_mask[278]$_DFFE_PP_/D
+         +9.0    -50.4    0.0    347.0  rst_n -> u_data_side.u_bank_arbiter.slot_data[313]$_DFFE_PP_/D
+         +9.1    -45.4    0.0    355.6  rst_n -> u_data_side.u_bank_arbiter.slot_mask[267]$_DFFE_PP_/D
+         +9.4    -42.1    0.0    355.8  rst_n -> u_data_side.u_bank_arbiter.strip_read_flips[21]$_SDFF_PP0_/D
+         +9.5    -44.8    0.0    352.1  rst_n -> u_data_side.u_bank_arbiter.slot_data[140]$_DFFE_PP_/D
+         +9.6    -44.6    0.0    353.7  rst_n -> u_data_side.u_bank_arbiter.strip_read_flips[65]$_SDFF_PP0_/D
+         +9.6    -45.5    0.0    351.4  rst_n -> u_data_side.u_bank_arbiter.slot_data[148]$_DFFE_PP_/D
+
+With ``scan_en`` free, no data pin of the 601,524 is over the A0 limit of 150 ps at either corner: the worst
+is 121.4 ps at SS (``_201209_/A2``) and 95.8 ps at FF, and 630 pins are over B0's 100 ps at SS, which the ECO
+repairs. The clock network reads at most 83.9 ps at SS and 74.6 ps at FF over its 26,307 pins (the clock pin
+of data bank 1). The registers of ``clk`` sit 7 or 8 levels below the port, the macro clock pins 6 to 9 and the
+``aclk`` registers 11, behind the delay buffers that balance ``aclk`` to ``clk``.
+
+
+Release 1.0: route-12
+---------------------
+
+The A0 database of release 1.0 is ``route-12``: the frozen RTL of f3d00f2 through the flow of 46ff3d4, which builds
 the clock network under 85 ps so that the B0 ECO, which may not change the tree, meets B0's 100 ps limit on
 the clock pins too. Run ``timing-5`` is ``make timing-excerpt`` (commit 22acb60) on the routed DEF of
 ``route-12`` and the extraction of its whole sign-off run ``signoff-7`` at SS and FF; it runs one timer
@@ -34,8 +90,8 @@ moves from the read path of data bank 12 to a decoder's failure flag into the co
 hold at FF rises from +9.1 to +14.0 ps. Common-path pessimism removal gives back 31.3 ps of setup at SS (the
 worst path reads -22.9 ps without it) and 27.7 ps of hold at FF (-13.7 ps without it).
 
-Slew, A0
---------
+Slew of route-12
+----------------
 
 With ``scan_en`` free, no data pin of the 566,635 is over the A0 limit of 150 ps at either corner. The worst
 is 141.9 ps at SS (``rebuffer829/A``), and 1,179 pins are over B0's 100 ps at SS and 4 at FF, which the ECO

@@ -1,6 +1,51 @@
 Timing of the B0 database
 =========================
 
+The B0 database of the present RTL is ``b0-10``, the ECO of 770d8c4 on ``route-19``. Run ``timing-b0-3`` is
+``make timing-excerpt REVISION=b0`` (commit 9afd2db) on the routed DEF of ``b0-10`` and the extraction of its
+whole sign-off run ``signoff-13`` at SS and FF, one timer session for each mode and corner, under the B0
+constraints (10 ps hold uncertainty, 100 ps transitions). Every figure rests on the macros' typical-only
+views, so every figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - func
+     - +5.8 ps
+     - +35.3 ps
+     - +175.9 ps
+     - +5.9 ps
+
+Sign-off's slack check in ``signoff-13`` reads the same worst slacks in func. Without common-path pessimism
+removal setup at SS reads -1.5 ps and hold at FF -16.3 ps. With ``scan_en`` free no data pin of the 602,068
+is over 100 ps at either corner: the worst is 93.7 ps at SS (``hold45478/A``), 31 pins are over 90 ps, and at
+FF the worst is 77.0 ps. The clock network reads at most 83.9 ps at SS, as on A0, since the ECO leaves it as it
+is.
+
+::
+
+    setup, 10 worst endpoints (ps; skew = capture less launch latency, crpr = its credit)
+        slack     skew   crpr     data  startpoint -> endpoint
+         +5.8    -51.1    0.0    350.5  rst_n -> u_data_side.u_bank_arbiter.slot_data[206]$_DFFE_PP_/D
+         +6.9    -48.3    0.0    351.6  rst_n -> u_data_side.u_bank_arbiter.slot_data[132]$_DFFE_PP_/D
+         +7.2    -45.1    0.0    369.0  rst_n -> u_data_side.u_ingest.position_row[1]$_SDFFE_PP0P_/D
+         +7.2    -47.0    0.0    355.4  rst_n -> u_data_side.u_bank_arbiter.slot_mask[278]$_DFFE_PP_/D
+         +7.5    -51.7    0.0    347.2  rst_n -> u_data_side.u_bank_arbiter.slot_data[313]$_DFFE_PP_/D
+         +7.8    -46.8    0.0    355.6  rst_n -> u_data_side.u_bank_arbiter.slot_mask[267]$_DFFE_PP_/D
+         +7.9    -43.5    0.0    355.9  rst_n -> u_data_side.u_bank_arbiter.strip_read_flips[21]$_SDFF_PP0_/D
+         +8.0    -46.1    0.0    352.3  rst_n -> u_data_side.u_bank_arbiter.slot_data[140]$_DFFE_PP_/D
+         +8.1    -46.0    0.0    353.9  rst_n -> u_data_side.u_bank_arbiter.strip_read_flips[65]$_SDFF_PP0_/D
+         +8.2    -46.8    0.0    351.6  rst_n -> u_data_side.u_bank_arbiter.slot_data[148]$_DFFE_PP_/D
+
+
+Release 1.0: b0-2
+-----------------
+
 The B0 database ``b0-2`` is the ECO of ``make b0`` (script of d480109, unchanged) on the A0 database
 ``route-12``, whose flow (46ff3d4) builds the clock network under 85 ps. This record gives the worst paths of
 B0 under its own constraints (``constraints/b0``: 10 ps hold uncertainty, 100 ps data transitions). Every
