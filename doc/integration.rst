@@ -54,34 +54,34 @@ two.
      - B0 FF
    * - clk to aclk
      - setup
-     - +186.0 ps
-     - +520.9 ps
-     - +183.5 ps
-     - +519.4 ps
+     - +186.3 ps
+     - +521.1 ps
+     - +184.6 ps
+     - +520.2 ps
    * - clk to aclk
      - hold
-     - +85.2 ps
-     - +53.7 ps
-     - +80.3 ps
-     - +48.8 ps
+     - +85.3 ps
+     - +53.8 ps
+     - +80.4 ps
+     - +48.9 ps
    * - aclk to clk
      - setup
-     - +626.2 ps
-     - +783.0 ps
      - +626.3 ps
      - +783.1 ps
+     - +626.4 ps
+     - +783.2 ps
    * - aclk to clk
      - hold
-     - +101.6 ps
-     - +27.4 ps
-     - +96.5 ps
-     - +22.3 ps
+     - +110.2 ps
+     - +31.9 ps
+     - +105.1 ps
+     - +26.8 ps
 
-A0 therefore allows ``aclk`` up to 53.7 ps after ``clk`` at the pins and up to 27.4 ps before it, and B0
-48.8 ps after and 22.3 ps before, so a chip that may carry either revision must keep ``aclk`` within those two
+A0 therefore allows ``aclk`` up to 53.8 ps after ``clk`` at the pins and up to 31.9 ps before it, and B0
+48.9 ps after and 26.8 ps before, so a chip that may carry either revision must keep ``aclk`` within those two
 bounds of ``clk``. The hold slacks already include each revision's hold uncertainty
-(5 ps for A0, 10 ps for B0). The A0 figures come from ``route-18`` with the extraction of ``signoff-10``, and
-the B0 figures from ``b0-7`` with that of ``signoff-11``.
+(5 ps for A0, 10 ps for B0). The A0 figures come from ``route-19`` with the extraction of ``signoff-12``, and
+the B0 figures from ``b0-10`` with that of ``signoff-13``.
 
 In scan shift the tester drives ``clk`` and ``aclk`` at 10 ns (100 MHz) and in phase.
 
@@ -233,7 +233,7 @@ routed database into ``$(BUILD)/handoff/<revision>`` and then checks. Views are 
      - layout for the chip's merge, the flow's own ``mannheim_fec.gds`` copied unchanged
    * - LEF
      - ``mannheim_fec.lef``
-     - abstract for floorplanning and routing the chip: 411 signal pins, ``VDD`` and ``VSS`` as 20 M9 straps
+     - abstract for floorplanning and routing the chip: 411 signal pins, ``VDD`` and ``VSS`` as 23 M9 straps
        each, obstructions covering M1 to M7 whole and the M8 supply mesh shape by shape
    * - Liberty
      - ``mannheim_fec_ss.lib``, ``_tt.lib``, ``_ff.lib``
@@ -276,7 +276,7 @@ How the views are made
 The router writes the abstract from the routed database. Its abstract covers every occupied layer whole,
 the supply layers too, which would keep the chip's wires off the block entirely, so the script keeps that
 cover on M1 to M7 and replaces it above by the block's own supply shapes: the M8 straps and the M8 pads of
-the via stacks (1,607 shapes). M9 carries only the supply pins and needs no obstruction.
+the via stacks (3,105 shapes). M9 carries only the supply pins and needs no obstruction.
 
 The SPEF is the sign-off command's own extraction of the revision's layout (``signoff run --only parasitics``
 on the revision's configuration, into ``$(BUILD)/handoff/<revision>.work/extraction``), so that the block
@@ -314,7 +314,7 @@ What the views leave out
   the timing views is therefore an estimate. The views include the constraints' 5% on-chip variation, with
   the early values in the timing groups that carry an ``sdf_cond``.
 - The netlist has no taps, fillers or supply connections, and the SPEF has no entry for the drivers
-  without a load (3,504 in the sign-off extraction of ``route-18``), most of them adder carry outputs that
+  without a load (3,504 in the sign-off extraction of ``route-19``), most of them adder carry outputs that
   nothing reads.
 
 Checks
@@ -346,19 +346,19 @@ Each check was seen to fail on a bad input: the router's own abstract (M8 and M9
 abstract without ``VDD``, the SS view given as the FF view (0 of 736 arrivals faster), and the SPEF of
 an earlier trim round (2,154 drivers without parasitics).
 
-The figures below are those of release 1.0, whose RTL and layouts main has since replaced. ``make handoff``
-has not been run on the present layouts (``route-18`` and ``b0-7``), so their views are built by the same
-targets but their figures are not yet recorded. ``make handoff TOOL_THREADS=8`` with the hand-off targets of
-release 1.0, in a clone of e2bfacf, on the build folder of ``route-12`` (A0, the flow of 46ff3d4) and its ECO
-(B0, ``b0-2``), built the views of both revisions, and every check passed (B0's extraction ran with ``-j 12``,
-which left its time as it was). The extraction took 2,240 s for A0 and 2,147 s for B0, each timing view 7 to
-10 s and each abstract 5 s. The latest clock to output of each view is below. TT arrivals are 0.71 to 0.74 of
-SS in both revisions, and FF arrivals 0.76 to 0.80 of TT. Each netlist links with 146,114 instances (A0) and
-146,381 (B0) and 411 ports, and, timed with the handed-off SPEF and each mode's SDC at SS, reads setup +8.4 ps
-and hold +36.0 ps in func for A0 and +8.6 ps and +31.1 ps for B0 (sign-off: +8.4 and +35.4 ps, +8.6 and +31.2
-ps). The views rest on the macros' typical-only views, so these figures are estimates. With the flow's own
-SPEF, the same target at 22acb60 and at e2bfacf gave 691.2 ps (A0) and 691.6 ps (B0) at SS, and at 7e7fb7e on
-``route-10`` and ``b0-1`` 694.4 ps and 691.5 ps.
+``make handoff REVISION=a0`` and ``make handoff REVISION=b0`` (commit 9afd2db, 4 threads) built the views of
+``route-19`` and ``b0-10`` and every check passed. The SPEF of each was the slow-corner file of the whole
+sign-off run of its revision (``signoff-12`` and ``signoff-13``), copied into the extraction folder before
+make ran, so the target's own ``signoff run --only parasitics`` was not run; both come from the same command
+on the same layout. Each timing view took 7 to 8 s and each abstract 4 s. TT arrivals are 0.70 to 0.74 of SS
+in both revisions, and FF arrivals 0.76 to 0.80 of TT. Each netlist links with 155,939 instances (A0) and
+156,211 (B0) and 411 ports. Timed with the handed-off SPEF and each mode's SDC at SS in OpenSTA, B0 reads setup
++6.0 ps and hold +35.3 ps in func (sign-off: +5.8 and +35.3 ps), and A0 reads +4.5 ps and +39.9 ps (sign-off:
++7.3 and +42.8 ps). In A0 the stand-alone timer takes another register as the reference pin of the port
+budgets: its arrival midway between early and late lies within 0.05 ps of the mean, as does that of the one
+that sign-off takes, but its late arrival is 2.8 ps later, so the port paths read 2.8 ps tighter. Shift mode
+reads within 0.1 ps of sign-off (A0 setup +4,462.1 ps, hold +42.7 ps; B0 +4,462.0 ps and +35.3 ps). The latest clock to
+output of each view:
 
 .. list-table::
    :header-rows: 1
@@ -368,10 +368,13 @@ SPEF, the same target at 22acb60 and at e2bfacf gave 691.2 ps (A0) and 691.6 ps 
      - TT
      - FF
    * - A0
-     - 699.0 ps
-     - 506.2 ps
-     - 395.5 ps
+     - 676.8 ps
+     - 491.4 ps
+     - 387.6 ps
    * - B0
-     - 699.5 ps
-     - 506.5 ps
-     - 395.9 ps
+     - 687.5 ps
+     - 496.1 ps
+     - 389.8 ps
+
+The views rest on the macros' typical-only views, so these figures are estimates. The hand-off figures of
+release 1.0 (``route-12`` and ``b0-2``) stand in the integration guide at the tag ``release-1.0``.
