@@ -711,6 +711,16 @@ does not give the figure.
      - 0
      - 21,712
      - signoff.rst
+   * - signoff-14
+     - route-19, clean clone of 9afd2db, built from empty
+     - whole A0 run to its verdict, SIGNOFF PASS
+     - +7.3 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - \-
+     - 0
+     - 21,680
+     - signoff.rst
    * - timing-b0-3
      - b0-10 on signoff-13's extraction
      - timing excerpt (``make timing-excerpt REVISION=b0``, 9afd2db), no sign-off
